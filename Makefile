@@ -7,7 +7,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 export SDC_FILE FLOW_DIR
 
-.PHONY: synth floorplan pdn scan place ci-place ci check-floorplan check-floorplan-fault bumps clean FORCE
+.PHONY: synth floorplan pdn scan place ci-place ci signoff check-floorplan check-floorplan-fault bumps clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -78,10 +78,14 @@ check-floorplan-fault: $(BUILD_DIR)/placed.odb
 	openroad -python -exit -no_splash scripts/check_floorplan_fault.py $(PLACE_CHECK_ARGS) --out $(BUILD_DIR)/floorplan_fault
 
 bumps: $(BUILD_DIR)/pdn.odb
-	openroad -python -exit -no_splash scripts/bump_sources.py $(BUILD_DIR)/pdn.odb > signoff/djt_bumps.toml
+	openroad -python -exit -no_splash scripts/bump_sources.py $(BUILD_DIR)/pdn.odb signoff/djt_bumps.toml
 
 ci:
 	scripts/ci
+
+# the whole flow to GDS and views, the sign-off command and the project's own checks
+signoff:
+	scripts/signoff
 
 include scripts/checks.mk
 -include flow/backend.mk

@@ -276,6 +276,7 @@ proc clock_tree_iterms {} {
 }
 
 proc report_clock_slew {stage limit} {
+  sta::find_timing
   set worst {0 none}
   set over {}
   set iterms [clock_tree_iterms]
@@ -335,6 +336,149 @@ proc report_stage {stage report} {
   }
 }
 
+# Pins of one net that lie within a diameter of the group's first pin share a group of at most size pins.
+proc group_pins {iterms diameter {size 1000000}} {
+  set limit [dbu $diameter]
+  set groups {}
+  foreach iterm [lsort -command compare_x $iterms] {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [[lindex $groups $index 0] getAvgXY] found first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $limit && [llength [lindex $groups $index]] < $size} {
+        lset groups $index end+1 $iterm
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $iterm]
+    }
+  }
+  return $groups
+}
+
+proc compare_x {a b} {
+  lassign [$a getAvgXY] found a_x a_y
+  lassign [$b getAvgXY] found b_x b_y
+  return [expr {$a_x < $b_x ? -1 : ($a_x > $b_x ? 1 : 0)}]
+}
+
+proc centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $iterms])}]
+    set y [expr {$y + $pin_y / double([llength $iterms])}]
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# timer pins one by one, because a list of escaped names is not parsed back into names
+proc timer_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [pin_name $iterm]]
+  }
+  return $pins
+}
+
+proc pin_slew {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] slew_max]
+}
+
+# Clock gates step up through the larger gates while their output, or a pin that it drives, is over the limit.
+proc upsize_clock_gates {limit} {
+  set resized 0
+  foreach round {1 2 3 4} {
+    estimate_parasitics -placement
+    sta::find_timing
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set index [lsearch -exact $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $::env(CLOCK_GATE_CELLS)] - 1} {
+        continue
+      }
+      set output [$inst findITerm GCLK]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      set worst [pin_slew $output]
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set worst [expr {max($worst, [pin_slew $load])}]
+        }
+      }
+      if {$worst > $limit} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::env(CLOCK_GATE_CELLS) [expr {$index + 1}]]]
+        incr count
+      }
+    }
+    incr resized $count
+    if {!$count} {
+      break
+    }
+  }
+  return $resized
+}
+
+# Clock pins over the limit sit at the far end of a long wire. The pins of one net that are over are grouped by
+# distance, and each group gets a repeater halfway between the net's driver and the group, until none is over or
+# the passes run out. A buffer under a clock gate, which cannot drive a large buffer, is resized to the leaf size.
+proc repair_clock_slew {label limit} {
+  set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+  for {set pass 1} {$pass <= $::env(CLOCK_REPAIR_PASSES)} {incr pass} {
+    estimate_parasitics -placement
+    sta::find_timing
+    set over {}
+    set count 0
+    set resized 0
+    foreach iterm [clock_tree_iterms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [pin_slew $iterm] <= $limit} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      if {[clock_pin $driver] && [is_buffer $inst] && [$inst getMaster] ne $leaf_master} {
+        $inst swapMaster $leaf_master
+        incr resized
+        continue
+      }
+      dict lappend over [[$iterm getNet] getName] $iterm
+      incr count
+    }
+    if {!$count && !$resized} {
+      break
+    }
+
+    # the resized buffers leave the estimate stale, which insert_buffer refuses
+    estimate_parasitics -placement
+    set repeated 0
+    dict for {net iterms} $over {
+      set driver [net_driver [[lindex $iterms 0] getNet]]
+      foreach group [group_pins $iterms $::env(CTS_CLUSTER_DIAMETER)] {
+        lassign [midpoint $driver {*}[centre $group]] x y
+        set name clkbuf_${label}_${pass}_$repeated
+        insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net $net -load_pins [timer_pins $group] \
+          -location [list [um $x] [um $y]] -buffer_name $name -net_name clknet_${label}_${pass}_$repeated
+        incr repeated
+      }
+    }
+    puts "cts: $label pass $pass, $count clock pins over $limit ps given $repeated repeaters, $resized buffers under gates resized"
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  sta::find_timing
+}
+
 # The builder would give the SRAMs a macro tree of their own, clocked well apart from the registers that they talk
 # to, so their clock pins are taken off the net here and joined to the register tree once it is built.
 set macro_clocks {}
@@ -355,11 +499,14 @@ foreach entry $macro_clocks {
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
 # trees
+# The trees get no non-default rule, because with double spacing the dense stage columns overflow at global route
+# and the router then drops the rule net by net, ten iterations each.
 sta::set_cmd_scene [sta::find_scene ss]
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -tree_buf $::env(CTS_TREE_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -repair_clock_nets
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
 
 # The clock gates are the kit's smallest, too weak for a long wire within the slew limit. A gate with one buffer
 # under it gets that buffer beside it, and a gate with several gets a new buffer beside it that drives them all.
@@ -381,11 +528,7 @@ foreach iterm [clock_tree_iterms] {
     [[lindex $loads 0] getInst] setLocation $x $y
     incr moved
   } elseif {[llength $loads] > 1} {
-    set pins {}
-    foreach load $loads {
-      lappend pins [[$load getInst] getName]/[[$load getMTerm] getName]
-    }
-    insert_buffer -buffer_cell $::env(CTS_TREE_BUFFER) -net [[$iterm getNet] getName] -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell $::env(CTS_TREE_BUFFER) -net [[$iterm getNet] getName] -load_pins [timer_pins $loads] \
       -location [list [um $x] [um $y]] -buffer_name clkbuf_gate_$buffered
     incr buffered
   }
@@ -420,7 +563,14 @@ while {$changed} {
 puts "cts: $joined clock buffers joined the stage columns"
 detailed_placement
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set_max_transition $::env(CLOCK_SLEW_PS) -clock_path [all_clocks]
+puts "cts: [upsize_clock_gates $::env(CLOCK_SLEW_PS)] clock gates upsized"
+detailed_placement
+repair_clock_slew tree $::env(CLOCK_SLEW_PS)
+
+# Pin slews and arrivals read by get_property stay stale after an edit until the timer is updated, hence the calls
+# to sta::find_timing below.
+sta::find_timing
 
 # Each SRAM clock pin hangs on a pair of buffers from the ungated register tree, one beside the pin and one halfway
 # to the driver of the tree net that feeds it, so that no wire carries both a long run and the pin's large load. The pair starts above the nearest leaf buffer and climbs a level at a time until the pin is
@@ -462,6 +612,7 @@ foreach entry $macro_clocks {
   set feed [net_driver [[$near findITerm A] getNet]]
   set input [$feed findITerm A]
   estimate_parasitics -placement
+  sta::find_timing
   while {[get_property [get_pins $name] arrival_max_rise] > $target &&
          [set driver [net_driver [$input getNet]]] ne "NULL" && [is_buffer $driver] &&
          [set upper [net_driver [[$driver findITerm A] getNet]]] ne "NULL"} {
@@ -469,6 +620,7 @@ foreach entry $macro_clocks {
     $input connect [[$driver findITerm A] getNet]
     $feed setLocation {*}[midpoint $upper $x $y]
     estimate_parasitics -placement
+    sta::find_timing
   }
   puts [format "cts: %s clocked at %.1f ps, the mean less %.1f ps, from %s" $name \
     [get_property [get_pins $name] arrival_max_rise] \
@@ -476,117 +628,161 @@ foreach entry $macro_clocks {
     [[$input getNet] getName]]
 }
 
-# Input port registers that the tree clocks after the mean skip one buffer of their branch, where that keeps every
-# port register of the branch inside the window. They then see their input's zero minimum delay with margin.
-detailed_placement
-estimate_parasitics -placement
-lassign [::clock_arrival::measure clk] name pins means
-set offsets {}
-dict for {pin corners} $pins {
-  set inst [[sta::sta_to_db_inst [$pin instance]] getName]
-  dict for {corner time} $corners {
-    dict set offsets $inst $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+write_db $::env(BUILD_DIR)/cts_tree.odb
+
+# Port registers are brought inside the window around the mean, and input port registers onto its early side, so
+# that they see their input's zero minimum delay with margin. A late register moves to a buffer of its own, fed from
+# the lowest net of its branch that clocks it early enough. A gated register cannot pass its gate, so the gate moves
+# instead, as far as its earliest register allows. An early register gets a buffer of delay under its leaf.
+proc earlier_net {iterm need floor} {
+  set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  set leaf [net_driver [$iterm getNet]]
+  if {$leaf eq "NULL" || ![is_buffer $leaf]} {
+    return [list NULL $leaf]
   }
+  set leaf_delay [expr {[arrival $leaf Y] - [arrival $leaf A]}]
+  set chosen NULL
+  set driver [net_driver [[$leaf findITerm A] getNet]]
+  while {$driver ne "NULL" && [is_buffer $driver]} {
+    set net [[$driver findITerm A] getNet]
+    set estimate [expr {[arrival $driver A] + $leaf_delay}]
+    if {$estimate < $floor} {
+      return [list $chosen NULL]
+    }
+    set chosen $net
+    if {$arrival - $estimate >= $need} {
+      return [list $chosen NULL]
+    }
+    set driver [net_driver $net]
+  }
+  return [list $chosen $driver]
 }
-set port_registers {}
-foreach group $::env(PORT_REGISTER_PORTS) {
-  set port_registers [dict merge $port_registers [port_registers $group]]
+
+proc clock_arrival_of {inst} {
+  return [get_property [get_pins [pin_name [clock_iterm $inst]]] arrival_max_rise]
 }
-set ratio [expr {[dict get $means ff] / [dict get $means ss]}]
-set floor [expr {-$::env(PORT_REGISTER_WINDOW_PS) + $::env(PORT_REGISTER_GUARD_PS)}]
-set advanced {}
-dict for {inst direction} $port_registers {
-  if {$direction ne "input" || ![dict exists $offsets $inst] ||
-      max([dict get $offsets $inst ss], [dict get $offsets $inst ff]) <= 0} {
-    continue
+
+proc balance_port_registers {round} {
+  set block [ord::get_db_block]
+  detailed_placement
+  estimate_parasitics -placement
+  sta::find_timing
+  set mean [mean_clock_arrival clk ss]
+  set window $::env(PORT_REGISTER_WINDOW_PS)
+  set guard $::env(PORT_REGISTER_GUARD_PS)
+  set floor [expr {$mean - $window + $guard}]
+  set port_registers {}
+  foreach group $::env(PORT_REGISTER_PORTS) {
+    set port_registers [dict merge $port_registers [port_registers $group]]
   }
-  set branch [net_driver [[clock_iterm [$block findInst $inst]] getNet]]
-  if {$branch eq "NULL"} {
-    continue
-  }
-  set upper [net_driver [[clock_iterm $branch] getNet]]
-  if {$upper ne "NULL" && ![is_buffer $upper] && [is_buffer $branch]} {
-    set branch $upper
-    set upper [net_driver [[clock_iterm $branch] getNet]]
-  }
-  if {$upper eq "NULL" || ![is_buffer $upper] || [dict exists $advanced [$branch getName]]} {
-    continue
-  }
-  set gain [expr {[arrival $upper Y] - [arrival $upper A]}]
-  set fits 1
-  foreach sink [branch_registers $branch] {
-    if {[dict exists $port_registers $sink] && [dict exists $offsets $sink] &&
-        ([dict get $offsets $sink ss] - $gain < $floor || [dict get $offsets $sink ff] - $gain * $ratio < $floor)} {
-      set fits 0
+  set moves {}
+  set gate_need {}
+  set early {}
+  dict for {name direction} $port_registers {
+    set inst [$block findInst $name]
+    set clock [clock_iterm $inst]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins [pin_name $clock]] arrival_max_rise]
+    set ceiling [expr {$direction eq "input" ? $mean - $guard : $mean + $window - $guard}]
+    if {$arrival < $floor} {
+      dict lappend early [[$clock getNet] getName] $clock
+      continue
+    }
+    if {$arrival <= $ceiling || $round > $::env(PORT_REGISTER_MOVE_ROUNDS)} {
+      continue
+    }
+    set need [expr {$arrival - $ceiling}]
+    lassign [earlier_net $clock $need $floor] net stopper
+    if {$stopper ne "NULL" && [clock_pin $stopper] && ![is_buffer $stopper]} {
+      set gate [$stopper getName]
+      dict set gate_need $gate [expr {max($need, [dict exists $gate_need $gate] ? [dict get $gate_need $gate] : 0)}]
+    } elseif {$net ne "NULL"} {
+      dict lappend moves [$net getName] $clock
     }
   }
-  if {$fits} {
-    dict set advanced [$branch getName] [list $branch [[$upper findITerm A] getNet]]
+  set gates_moved 0
+  dict for {gate need} $gate_need {
+    set inst [$block findInst $gate]
+    set earliest {}
+    foreach register [branch_registers $inst] {
+      lappend earliest [clock_arrival_of [$block findInst $register]]
+    }
+    set clock [clock_iterm $inst]
+    set gate_floor [expr {[get_property [get_pins [pin_name $clock]] arrival_max_rise] - \
+      ([tcl::mathfunc::min {*}$earliest] - $floor)}]
+    lassign [earlier_net $clock $need $gate_floor] net stopper
+    if {$net ne "NULL"} {
+      dict lappend moves [$net getName] $clock
+      incr gates_moved
+    }
   }
-}
-dict for {name entry} $advanced {
-  lassign $entry branch net
-  set iterm [clock_iterm $branch]
-  $iterm disconnect
-  $iterm connect $net
-}
-puts "cts: [dict size $advanced] branches of late input registers moved up a level"
 
+  set groups {}
+  set leaves {}
+  dict for {net_name iterms} $moves {
+    foreach group [group_pins $iterms $::env(CTS_CLUSTER_DIAMETER) $::env(CTS_CLUSTER_SIZE)] {
+      lappend groups [list $net_name $group]
+      foreach iterm $group {
+        dict set leaves [[net_driver [$iterm getNet]] getName] 1
+        $iterm disconnect
+        $iterm connect [$block findNet $net_name]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set count 0
+  set buffers 0
+  foreach entry $groups {
+    lassign $entry net_name group
+    incr count [llength $group]
+    lassign [centre $group] x y
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net $net_name -load_pins [timer_pins $group] \
+      -location [list [um $x] [um $y]] -buffer_name clkbuf_port_${round}_$buffers -net_name clknet_port_${round}_$buffers
+    incr buffers
+  }
+  set removed 0
+  foreach leaf_name [dict keys $leaves] {
+    set leaf [$block findInst $leaf_name]
+    set output [[$leaf findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      delete_instance [get_cells $leaf_name]
+      incr removed
+    }
+  }
+  set delayed 0
+  set delays 0
+  dict for {net_name iterms} $early {
+    foreach group [group_pins $iterms $::env(CTS_CLUSTER_DIAMETER) $::env(CTS_CLUSTER_SIZE)] {
+      lassign [centre $group] x y
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net $net_name -load_pins [timer_pins $group] \
+        -location [list [um $x] [um $y]] -buffer_name clkbuf_port_delay_${round}_$delays -net_name clknet_port_delay_${round}_$delays
+      incr delays
+      incr delayed [llength $group]
+    }
+  }
+  puts "cts: round $round, $gates_moved clock gates and [expr {$count - $gates_moved}] late port registers moved up to $buffers\
+    buffers of their own, $removed emptied leaf buffers removed, $delayed early port registers delayed by $delays buffers"
+}
+
+# The moves overshoot at times, so the last round only delays.
+for {set round 1} {$round <= $::env(PORT_REGISTER_MOVE_ROUNDS) + 1} {incr round} {
+  balance_port_registers $round
+}
 detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_max_transition $::env(CLOCK_SLEW_PS) -clock_path [all_clocks]
-estimate_parasitics -placement
-
-# Clock pins still over the limit sit at the far end of a long wire. Those of one net get a repeater halfway to
-# them, and a buffer under a clock gate, which cannot drive a large buffer, is resized to the leaf size instead.
-# The timer is told to recompute, since it misses some of these edits.
-set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
-foreach pass {1 2} {
-  sta::delays_invalid
-  set over {}
-  set resized 0
-  foreach iterm [clock_tree_iterms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || [get_property [get_pins $name] slew_max] <= $::env(CLOCK_SLEW_PS)} {
-      continue
-    }
-    if {[clock_pin [net_driver [$iterm getNet]]] && [is_buffer $inst] && [$inst getMaster] ne $leaf_master} {
-      $inst swapMaster $leaf_master
-      incr resized
-    } else {
-      dict lappend over [[$iterm getNet] getName] $iterm
-    }
-  }
-  if {![dict size $over] && !$resized} {
-    break
-  }
-  estimate_parasitics -placement
-  set repeated 0
-  dict for {net iterms} $over {
-    set pins {}
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x / [llength $iterms]}]
-      set y [expr {$y + $pin_y / [llength $iterms]}]
-    }
-    lassign [midpoint [net_driver [[lindex $iterms 0] getNet]] $x $y] x y
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net $net -load_pins [get_pins $pins] \
-      -location [list [um $x] [um $y]] -buffer_name clkbuf_repeat_${pass}_$repeated
-    incr repeated
-  }
-  puts "cts: pass $pass, $repeated repeaters for [llength [concat {*}[dict values $over]]] clock pins over the limit,\
-    $resized buffers under gates resized"
-  detailed_placement
-  estimate_parasitics -placement
-}
-sta::delays_invalid
+repair_clock_slew final $::env(CLOCK_SLEW_PS)
 
 set report $::env(BUILD_DIR)/cts.rpt
 tee -quiet -file $report {report_clock_skew -scenes ss}

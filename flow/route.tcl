@@ -30,7 +30,8 @@ set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJ
 pin_access
 set congestion $::env(BUILD_DIR)/congestion.rpt
 file delete -force $congestion
-global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $congestion
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose \
+  -congestion_report_file $congestion
 write_guides $::env(BUILD_DIR)/route.guide
 
 set overflow 0
@@ -59,7 +60,6 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 set setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 if {$overflow > $::env(OVERFLOW_LIMIT) || $setup < $::env(SETUP_LIMIT_PS)} {
-  write_db $::env(BUILD_DIR)/route_global.odb
   error [format "global route left %d congested gcells and %.1f ps of setup, past the limits of %s and %s ps" \
     $overflow $setup $::env(OVERFLOW_LIMIT) $::env(SETUP_LIMIT_PS)]
 }
@@ -74,18 +74,18 @@ unset_dont_use [get_lib_cells */BUF*]
 set_dont_use "$::env(DONT_USE_CELLS) $::env(HOLD_CELLS)"
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/congestion_repaired.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/congestion_repaired.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_timing_summary "repaired"
 
 # The kit's technology LEF has no antenna rules, so check_antennas has nothing to measure and no diode is placed.
 check_antennas -report_file $::env(BUILD_DIR)/antenna.rpt
+write_db $::env(BUILD_DIR)/route_global.odb
 
 # detailed route
-set_thread_count $::env(THREADS)
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
-  -top_routing_layer [lindex [split $::env(ROUTE_SIGNAL_LAYERS) -] 1] -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1
 set violations 0
 if {[file exists $::env(BUILD_DIR)/route_drc.rpt]} {
   set channel [open $::env(BUILD_DIR)/route_drc.rpt]

@@ -39,12 +39,15 @@ write_verilog -remove_cells [list {*}$::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $
 write_sdc -no_timestamp $views/$::env(DESIGN).sdc
 file copy -force $::env(BUILD_DIR)/final.spef $views/$::env(DESIGN).spef
 
-# pin order along each edge, counterclockwise from the south-west corner
+# signal pin order along each edge, counterclockwise from the south-west corner
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set pins {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -1,6 +1,5 @@
 import argparse
 import math
-import sys
 
 import odb
 
@@ -55,6 +54,7 @@ def sources(block, net, layer, sites):
 def main():
     parser = argparse.ArgumentParser(description="Writes sign-off's IR-drop feed points at assumed bump sites.")
     parser.add_argument("odb")
+    parser.add_argument("out")
     args = parser.parse_args()
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
@@ -62,16 +62,15 @@ def main():
     supplies = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND") and net.isSpecial()]
     if not supplies:
         raise SystemExit(f"{args.odb} has no supply net")
-    print(f"# written by scripts/bump_sources.py from {args.odb}")
-    print("[power]")
+    lines = [f"# written by scripts/bump_sources.py from {args.odb}", "[power]"]
     sites = bumps(block)
     for net in sorted(supplies, key=lambda net: net.getName()):
         points = sources(block, net, LAYER, sites)
-        print(f"sources.{net.getName()} = [")
-        for x, y in points:
-            print(f'  ["{LAYER}", {x}, {y}],')
-        print("]")
-    sys.stdout.flush()
+        lines.append(f"sources.{net.getName()} = [")
+        lines += [f'  ["{LAYER}", {x}, {y}],' for x, y in points]
+        lines.append("]")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
 
 
 main()

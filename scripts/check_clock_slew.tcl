@@ -15,6 +15,7 @@ read_sdc $::env(CHECK_SDC)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+sta::find_timing
 
 # Walk the trees from the clock sources through every cell that is not a register or a macro, so that buffers,
 # inverters, clock gates and muxes all count, whatever the mode's case analysis does to them.

@@ -1,4 +1,4 @@
-include = "signoff/djt.limits.toml"
+include = ["signoff/djt.limits.toml", "signoff/djt_bumps.toml"]
 design = "design.json"
 patience = 4
 
