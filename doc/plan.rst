@@ -841,7 +841,16 @@ The core needed is (6,462.8 + 1,872.6) / 0.46 = 18,120.6 µm². The floorplan
 script works on the unrounded areas, so recomputing from the rounded figures
 gives 18,120.4. The die is exactly 2:1, and the core of 18,167.4 µm² lies
 inside a 1.080 µm margin. Placed utilization counts cells, taps and macros over
-the core. The outline is not fixed yet. It will be fixed at RTL freeze.
+the core.
+
+RTL freeze
+----------
+
+The RTL is frozen at TRACK_DEPTH = 72, and the outline with it. The die is
+193.860 × 96.930 µm (18,790.9 µm²) and the core 191.700 × 94.770 µm
+(18,167.4 µm²), the outline that 46% starting utilization gives for the cell
+and macro areas above. A later change to the RTL needs a reason from a report,
+a review finding or a failing test, and is recorded with it.
 
 The locked cell ceiling of 96,000 is twice the estimate, because synthesis
 settings alone move the count by half. The placed count is steered to about

@@ -84,8 +84,9 @@ check_antennas -report_file $::env(BUILD_DIR)/antenna.rpt
 write_db $::env(BUILD_DIR)/route_global.odb
 
 # detailed route
+# The iterations are capped, so that a run with a crowded corner still ends and reports what is left.
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 set violations 0
 if {[file exists $::env(BUILD_DIR)/route_drc.rpt]} {
   set channel [open $::env(BUILD_DIR)/route_drc.rpt]
