@@ -35,10 +35,11 @@ ROUTE_ADJUSTMENT        := 0.25
 CONGESTION_ITERATIONS   := 10
 OVERFLOW_LIMIT          := 500
 SETUP_LIMIT_PS          := -150
-ROUTE_ITERATIONS        := 20
+ROUTE_ITERATIONS        := 8
 
-ROUTE_SETTINGS          := ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_ADJUSTMENT CONGESTION_ITERATIONS OVERFLOW_LIMIT \
-                           SETUP_LIMIT_PS ROUTE_ITERATIONS
+GLOBAL_ROUTE_SETTINGS   := ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_ADJUSTMENT CONGESTION_ITERATIONS OVERFLOW_LIMIT \
+                           SETUP_LIMIT_PS
+ROUTE_SETTINGS          := ROUTE_SIGNAL_LAYERS ROUTE_ITERATIONS
 
 # finishing and views
 FILL_CELLS              := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
@@ -52,13 +53,14 @@ FINISH_SETTINGS         := FILL_CELLS RCX_RULES
 GDS_SETTINGS            := LAYER_MAP_TECH CELL_GDS GDS_BLACK_BOXES
 VIEW_SETTINGS           := VIEW_CORNERS
 
-export $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS) $(GDS_SETTINGS) $(VIEW_SETTINGS)
+export $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS) $(GDS_SETTINGS) $(VIEW_SETTINGS)
 
 MEASURED = /usr/bin/time -f "$(1): %e s, %M kB peak" -a -o $(BUILD_DIR)/backend_usage.txt
 
-.PHONY: cts route finish gds views backend check-clock-slew check-clock-slew-fault
+.PHONY: cts route_global route finish gds views backend check-clock-slew check-clock-slew-fault
 
 cts: $(BUILD_DIR)/cts.odb
+route_global: $(BUILD_DIR)/route_global.odb
 route: $(BUILD_DIR)/routed.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
@@ -71,8 +73,15 @@ $(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/placed.odb $(SDC_FILES) flow/common.tcl fl
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha256
 	$(call run_stage,cts,$(call MEASURED,cts) $(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
 
-$(BUILD_DIR)/route.sha256: $(BUILD_DIR)/cts.odb $(SDC_FILES) flow/common.tcl flow/route.tcl FORCE
-	$(call stamp,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS))
+$(BUILD_DIR)/route_global.sha256: $(BUILD_DIR)/cts.odb $(SDC_FILES) flow/common.tcl flow/route_global.tcl FORCE
+	$(call stamp,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS))
+
+$(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/route_global.sha256
+	$(call run_stage,route_global,$(call MEASURED,route_global) $(OPENROAD) -log $(BUILD_DIR)/route_global.log \
+	  flow/route_global.tcl)
+
+$(BUILD_DIR)/route.sha256: $(BUILD_DIR)/route_global.odb flow/common.tcl flow/route.tcl FORCE
+	$(call stamp,$(COMMON_SETTINGS) $(ROUTE_SETTINGS))
 
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.sha256
 	$(call run_stage,route,$(call MEASURED,route) $(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl)

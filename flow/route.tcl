@@ -1,92 +1,13 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $::env(BUILD_DIR)/cts.odb
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_max_transition $::env(CLOCK_SLEW_PS) -clock_path [all_clocks]
+read_db $::env(BUILD_DIR)/route_global.odb
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-
-set block [ord::get_db_block]
-set report $::env(BUILD_DIR)/route.rpt
-file delete -force $report
-
-proc report_timing_summary {step} {
-  foreach {scene side label} {ss max setup ff min hold} {
-    set ends {}
-    foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 3 -sort_by_slack] {
-      lappend ends [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    }
-    puts [format "route: %s, %s at %s, WNS %.1f ps, TNS %.1f ps, worst at %s" $step $label [string toupper $scene] \
-      [expr {[sta::worst_slack_scene [sta::find_scene $scene] $side] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side] * 1e12}] [join $ends {, }]]
-  }
-}
-
-# global route, signals up to M7 and the supplies alone above
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-pin_access
-set congestion $::env(BUILD_DIR)/congestion.rpt
-file delete -force $congestion
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose \
-  -congestion_report_file $congestion
-write_guides $::env(BUILD_DIR)/route.guide
-
-set overflow 0
-if {[file exists $congestion]} {
-  set channel [open $congestion]
-  set overflow [regexp -all {violation type} [read $channel]]
-  close $channel
-}
-puts "route: global route, $overflow congested gcells"
-
-# congestion map, drawn offscreen
-if {[ord::openroad_gui_compiled]} {
-  set ::env(QT_QPA_PLATFORM) offscreen
-  gui::show [list apply {{image} {
-    gui::fit
-    gui::set_display_controls "*" visible false
-    gui::set_display_controls "Instances/Macro" visible true
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    gui::set_heatmap Routing ShowLegend 1
-    save_image -resolution 0.2 $image
-  }} $::env(BUILD_DIR)/congestion.png] false
-}
-tee -quiet -file $report {report_wire_length -net * -global_route -summary}
-
-estimate_parasitics -global_routing
-report_timing_summary "global route"
-set setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
-if {$overflow > $::env(OVERFLOW_LIMIT) || $setup < $::env(SETUP_LIMIT_PS)} {
-  error [format "global route left %d congested gcells and %.1f ps of setup, past the limits of %s and %s ps" \
-    $overflow $setup $::env(OVERFLOW_LIMIT) $::env(SETUP_LIMIT_PS)]
-}
-
-# repair on the global route
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
-unset_dont_use $::env(HOLD_CELLS)
-set_dont_use [get_lib_cells */BUF*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-unset_dont_use [get_lib_cells */BUF*]
-set_dont_use "$::env(DONT_USE_CELLS) $::env(HOLD_CELLS)"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/congestion_repaired.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-report_timing_summary "repaired"
-
-# The kit's technology LEF has no antenna rules, so check_antennas has nothing to measure and no diode is placed.
-check_antennas -report_file $::env(BUILD_DIR)/antenna.rpt
-write_db $::env(BUILD_DIR)/route_global.odb
-
-# detailed route
+# detailed route, on the guides that the global stage left in the database
 # The iterations are capped, so that a run with a crowded corner still ends and reports what is left.
+lassign [split $::env(ROUTE_SIGNAL_LAYERS) -] bottom top
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
+  -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -drc_report_iter_step 5 -verbose 1
 set violations 0
 if {[file exists $::env(BUILD_DIR)/route_drc.rpt]} {
   set channel [open $::env(BUILD_DIR)/route_drc.rpt]
@@ -96,6 +17,3 @@ if {[file exists $::env(BUILD_DIR)/route_drc.rpt]} {
 puts "route: detailed route, $violations violations"
 
 write_db $::env(BUILD_DIR)/routed.odb
-
-estimate_parasitics -global_routing
-report_timing_summary "detailed route"

@@ -82,12 +82,6 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released into its clock domains through two-flop reset synchronisers"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "while the chains shift, the reset pins still reach only the reset synchronisers, because scan_en selects the flops' scan inputs and bypasses no reset"
-
 # power
 [power]
 workload = "test=workload"
