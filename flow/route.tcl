@@ -4,10 +4,9 @@ read_db $::env(BUILD_DIR)/route_global.odb
 
 # detailed route, on the guides that the global stage left in the database
 # The iterations are capped, so that a run with a crowded corner still ends and reports what is left.
-lassign [split $::env(ROUTE_SIGNAL_LAYERS) -] bottom top
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS)
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
-  -bottom_routing_layer $bottom -top_routing_layer $top -droute_end_iter $::env(ROUTE_ITERATIONS) \
-  -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
 set violations 0
 if {[file exists $::env(BUILD_DIR)/route_drc.rpt]} {
   set channel [open $::env(BUILD_DIR)/route_drc.rpt]
