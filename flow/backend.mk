@@ -117,7 +117,8 @@ CLOCK_SLEW_MODES = func:constraints/djt_func.sdc shift:constraints/djt_shift.sdc
 
 define clock_slew_run
 CHECK_ODB=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(firstword $(subst :, ,$(3))) CHECK_SDC=$(lastword $(subst :, ,$(3))) \
-  CHECK_LIMIT_PS=$(CLOCK_SLEW_PS) openroad -no_init -exit -threads $(THREADS) scripts/check_clock_slew.tcl \
+  CHECK_LIMIT_PS=$(CLOCK_SLEW_PS) CHECK_SPEF=$(basename $(4)).spef \
+  openroad -no_init -exit -threads $(THREADS) scripts/check_clock_slew.tcl \
   > $(4) 2>&1; result=$$?; \
   if grep -q '^clock slew' $(4); then grep '^clock slew' $(4) | tail -21; else tail -5 $(4); fi; [ $$result -eq 0 ]
 endef

@@ -13,8 +13,12 @@ read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 
+# The extracted parasitics reach the timer only through a SPEF, so without the round trip every wire would count
+# as ideal and the slews would read low.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(CHECK_SPEF)
+read_spef $::env(CHECK_SPEF)
 sta::find_timing
 
 # Walk the trees from the clock sources through every cell that is not a register or a macro, so that buffers,
