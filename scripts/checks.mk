@@ -32,8 +32,10 @@ scan-shift-fault:
 	  > $(CHECKS_DIR)/scan_shift_fault/scan_chains.txt
 	@if scripts/scan_shift.sh $(CHECKS_ODB) $(CHECKS_DIR)/scan_shift_fault/scan_chains.txt $(CHECKS_DIR)/scan_shift_fault; then \
 	  echo "scan shift fault: FAIL, the check passed with chain 3 one flop short"; exit 1; \
+	elif ! grep -q "^scan shift: chain 3 of " $(CHECKS_DIR)/scan_shift_fault/simulation.log; then \
+	  echo "scan shift fault: FAIL, the check failed without naming chain 3"; exit 1; \
 	else \
-	  echo "scan shift fault: PASS, the check failed as it should"; \
+	  echo "scan shift fault: PASS, the check failed on chain 3 as it should"; \
 	fi
 
 vt-mix:

@@ -19,8 +19,19 @@ fail() {
 command -v iverilog > /dev/null || fail "iverilog is not on PATH"
 
 # netlist
-echo "read_db $database" > "$work/write_netlist.tcl"
-echo "write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $work/netlist.v" >> "$work/write_netlist.tcl"
+# taps and fill have no model and no function, so they are left out
+cat > "$work/write_netlist.tcl" << EOF
+read_db $database
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [\$lib getMasters] {
+    if {[\$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [\$master getName]
+    }
+  }
+}
+write_verilog -remove_cells \$physical $work/netlist.v
+EOF
 openroad -no_init -exit -threads 1 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
   || fail "openroad could not write the netlist (see $work/write_netlist.log)"
 
