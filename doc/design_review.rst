@@ -90,8 +90,9 @@ that shows the fix, and whether it has passed.
      - serious
      - ``scan_in`` and ``scan_out`` are gated by ``scan_en`` in the RTL, and
        func-mode case analysis removes both paths.
-     - sign-off in func mode on the stitched layout (constrained and sdc
-       checks) and the scan shift simulation, not run yet
+     - signoff-first-pass: the constrained and sdc checks passed in func
+       mode on the stitched, routed layout, and the scan shift simulation
+       passed on its netlist (16 chains, 6,498 flops)
    * - R10
      - Flip-flop area was taken from SDFHx1's width instead of its area. The
        resulting outline would have started near 28% utilization.
@@ -109,8 +110,9 @@ that shows the fix, and whether it has passed.
      - The macros take only the columns they stand in at the north edge. The
        pass-through corridor holds logic at reduced density, and only its two
        stage columns exclude other cells.
-     - place-depth-72, no congested gcells in the global-route estimate at
-       placement. The full global route comes with the clock tree.
+     - signoff-first-pass: 322 congested gcells at global route, over the two
+       pass-through stage columns, and 1,547 router markers left in the west
+       column. Open, listed in ``signoff/pending`` (routing, drc, lvs).
    * - R12
      - M6 and M8 both run east-west, so without M7 the upper mesh met the M5
        and M6 straps nowhere. Sparse M5 straps could also miss a macro's M4
@@ -118,15 +120,17 @@ that shows the fix, and whether it has passed.
      - serious
      - M7 straps join M6 to M8, and each macro gets an M5 grid joined to its
        pins.
-     - OpenROAD's check_power_grid at placement in place-depth-72, passed.
-       Sign-off's grid and macros checks, not run yet.
+     - signoff-first-pass: sign-off's grid and macros checks passed on the
+       routed layout.
    * - R13
      - Fed over the whole M9 straps, the drop reads optimistically, and the
        chip's drop could take the rail past 2%.
      - serious
      - The block is one level and keeps the whole 2%. The analysis is fed at
        assumed bump points every 50 µm on each rail.
-     - sign-off ir check with those sources, not run yet
+     - signoff-first-pass: the ir check with 7 VDD and 8 VSS bump points
+       failed, 6.18% on VDD and 9.41% on VSS at the jet-list regfile. Open,
+       listed in ``signoff/pending``.
    * - R14
      - The finding read the 96,000-cell ceiling as allowing three times the
        estimate, and proposed 48,000.
@@ -134,8 +138,9 @@ that shows the fix, and whether it has passed.
      - The ceiling guards against gross error only, because synthesis
        settings alone move the count by half. The placed count is steered to
        the estimate through TRACK_DEPTH and reported against it.
-     - placed cell count, 47,871 at depth 72 (place-depth-72). Sign-off size
-       check, not run yet.
+     - placed cell count, 47,871 at depth 72 (place-depth-72). Sign-off's
+       size check passed in signoff-first-pass (42,884 logic cells of the
+       96,000).
    * - S1
      - The track link is in region 5 and the jet link in region 8 when
        ``rst_n`` pulses. The links resume at regions 6 and 9, each later jet
@@ -154,9 +159,10 @@ that shows the fix, and whether it has passed.
      - The 60 ps limit holds at all clock-tree pins in both modes at SS and
        FF, and the trees are built to it at SS. A project script checks it on
        the final layout and fails ``make signoff``.
-     - the clock slew script in ``make signoff``, not run yet; the first
-       trees (cts-depth-72) still reach 131.6 ps at SS, with 47 of 9,132 pins
-       over the limit
+     - signoff-first-pass: the trees were built to 53.9 ps at SS, but the
+       clock slew script in ``make signoff`` read 114.1 ps at SS on the routed
+       layout, 28 of 9,220 pins over, all under one gate of the east stage
+       column. Open, listed in ``signoff/pending``.
 
 The testbench has ten runs: workload, backpressure with seeds 1 and 2,
 regport, hold, reset_traffic, reset_transfer, reset_random, regions and

@@ -18,8 +18,10 @@ The block has two clock pins, both on the south edge. ``clk`` is the core clock
 at 1.125 GHz (889 ps) and ``cfg_clk`` the register port clock at 100 MHz,
 asynchronous to ``clk``. In scan shift both run at 100 MHz. Functional
 outputs on ``clk`` come from registers, and port registers are clocked within
-the plan's skew window of the tree's mean arrival. The insertion delay of each
-tree will be given by the Liberty models, which are not built yet.
+the plan's skew window of the tree's mean arrival. The Liberty models give the
+insertion delay of each tree. In run signoff-first-pass the mean arrival at the
+registers was 333.5 ps at SS, 252.4 ps at TT and 206.6 ps at FF on ``clk``, and
+65.0 ps, 48.9 ps and 39.6 ps on ``cfg_clk``.
 
 
 Resets and start-up
@@ -135,40 +137,47 @@ each 256x32 SRAM and 2.0 mW for each 64x64 regfile.
 Hand-off views
 ==============
 
-All views are built by the Makefile from a clean checkout. None of them has
-been built yet.
+``make gds views`` builds every view from a clean checkout into ``build/djt/``.
+The Liberty models are written one corner to a session from the mode's SDC
+without its driving cells, because with both corners loaded the fast model
+would take the slow clock-to-output, and a driving cell would be counted into
+every arc. The views of run signoff-first-pass come from a layout that is not
+signed off (see ``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 30 40 30
 
    * - View
      - Content
-     - Status
+     - File
    * - GDS
-     - full layout
-     - not built yet
+     - full layout, the SRAM and regfile macros as empty cells
+     - ``final.gds``
    * - abstract LEF
      - outline, pins and obstructions
-     - not built yet
+     - ``views/djt.lef``
    * - Liberty, SS
      - timing model at 0.63 V, 100 C
-     - not built yet
+     - ``views/djt_ss.lib``
    * - Liberty, FF
      - timing model at the fast corner
-     - not built yet
+     - ``views/djt_ff.lib``
    * - netlist
-     - signed-off gate-level Verilog
-     - not built yet
+     - gate-level Verilog without taps and fill
+     - ``views/djt.v``
    * - SPEF
      - parasitics extracted from the final layout
-     - not built yet
+     - ``views/djt.spef``
    * - SDC
-     - constraints for func and shift modes
-     - not built yet
+     - constraints of the func mode as written by OpenROAD
+     - ``views/djt.sdc``
    * - pin order
-     - pins by edge in order
-     - not built yet
+     - signal pins by edge, counterclockwise from the south-west corner
+     - ``views/djt.pins``
+
+The macros' layouts are not in the kit, so the chip's GDS merge must supply
+them.
 
 Timing figures through the SRAMs rest on a typical-only SRAM model and are
 estimates.

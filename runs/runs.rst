@@ -3,79 +3,144 @@ Runs
 ====
 
 Each row is one run of the flow, named by its record below. WNS and TNS are
-setup at SS (0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, hold is at FF,
-both with ideal clocks before the clock tree and with propagated clocks after it. Overflow is the global-route
-estimate of the placement stage. No run has reached detailed routing, so no
-DRC count exists yet. Cells are placed standard cells without taps and macros,
-and area is their area in µm².
+setup at SS (0.63 V, 100 C) with 5% OCV and 27 ps uncertainty, and hold is the
+worst of FF in func mode before routing and of every corner and mode in the
+sign-off run. Clocks are ideal before the clock trees and propagated after
+them. Overflow counts congested gcells, from the placement stage's estimate
+before the clock trees and from the full global route after them. DRC counts
+the detailed router's markers. Cells are standard cells without taps, fill and
+macros, and area is their area in µm².
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 10 12 10 10 10 8 10
+   :widths: 20 20 9 9 9 8 8 8 9
 
    * - Run
-     - Depth
      - Stage
      - Cells
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
      - Overflow
+     - DRC
      - Area
    * - place-nine-bit-store
-     - 64
-     - placed
+     - placed (depth 64)
      - 31,898
      - −44.4
      - −175.9
      - −11.8
      - 0
+     -
      - 4,378
    * - place-cuts-in-reduction
-     - 64, 72
-     - stopped in repair
-     - 
+     - stopped in repair (depth 64, 72)
+     -
      - −230, −253
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
    * - place-depth-48
-     - 48
      - placed
      - 40,202
      - −4.9
      - −52.1
      - −11.6
      - 0
+     -
      - 5,594
    * - place-depth-64
-     - 64
      - placed
      - 46,399
      - −1.0
      - −1.0
      - −11.9
      - 0
+     -
      - 6,384
    * - place-depth-72
-     - 72
      - placed
      - 47,871
      - −25.7
      - −64.0
      - −11.9
      - 0
+     -
      - 6,631
    * - cts-depth-72
-     - 72
      - clock trees
-     - 
+     -
      - −14.8
      - −71.7
      - 6.5
-     - 
+     -
+     -
      - 7,644
+   * - route-first-trees
+     - detailed route, stopped in iteration 8
+     -
+     - −74.7
+     - −936.8
+     - −11.9
+     - 297
+     - 1,392
+     -
+   * - cts-ports
+     - clock trees
+     -
+     - −26.3
+     - −250.8
+     - 4.9
+     -
+     -
+     - 7,629
+   * - cts-gate-balance
+     - clock trees, not kept
+     -
+     - −53.5
+     - −817.8
+     - 6.7
+     -
+     -
+     - 7,614
+   * - place-corridor-32
+     - placed, not kept
+     - 47,773
+     - −439.6
+     - −4,223.3
+     - −11.7
+     - 0
+     -
+     - 6,613
+   * - lane-beam-copy
+     - clock trees, not kept
+     - 48,765
+     - −67.3
+     - −2,016.1
+     - 6.9
+     -
+     -
+     - 7,724
+   * - signoff-first-pass
+     - global route, repaired
+     - 55,406
+     - −43.8
+     - −664.2
+     - 1.7
+     - 322
+     -
+     -
+   * - signoff-first-pass
+     - routed, sign-off verdict OPEN
+     - 55,406
+     - −84.2
+     - −876.8
+     - −48.0
+     - 322
+     - 1,547
+     - 7,702
 
 The records:
 
@@ -86,3 +151,12 @@ The records:
 * `First clock trees <cts_first.rst>`_ (cts-depth-72)
 * `Function checks at depth 72 <function_checks.rst>`_ (testbench, coverage
   and mutants)
+* `Route of the first trees <route_trial.rst>`_ (route-first-trees)
+* `Clock slew and port-register balance <cts_ports.rst>`_ (cts-ports,
+  cts-gate-balance)
+* `Corridor depth and beam spot copy <closure_trials.rst>`_
+  (place-corridor-32, lane-beam-copy)
+* `First full sign-off run <signoff_first_pass.rst>`_ (signoff-first-pass)
+
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in
+run signoff-first-pass, against which later runs are compared.

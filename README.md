@@ -9,42 +9,47 @@ constituents, evaluates eight working points and sends one 32-bit tag word per
 jet. A 513-bit particle-flow bus passes through it in exactly two cycles. The
 block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with six SRAM macros.
 
-![Placed layout at TRACK_DEPTH 72](runs/placed.png)
+![Routed layout, run signoff-first-pass](runs/final.png)
 
-The picture shows the placed block (run place-depth-72): the six macros along
-the north edge, the logic below them, and the pass-through corridor along the
-south edge with its two stage columns at the west and east ends.
+The picture shows the routed block of run signoff-first-pass: the six macros
+along the north edge (empty, since the kit has no layout for them), the logic
+below them, and the pass-through corridor along the south edge with its two
+stage columns at the west and east ends.
 
 ## Status
 
-The design is not signed off. It has been taken through synthesis, floorplan,
-power grid, scan insertion, detailed placement and a first clock-tree stage.
-Routing, GDS, the hand-off views and a full `signoff` run have not been made
-yet (their scripts are written but have not been run), so every check that
-needs them stands open in `signoff/pending`. RTL freeze has not
-been declared, and the outline below is the one that the first synthesis at
-TRACK_DEPTH 72 gave.
+The design is not signed off. The RTL is frozen at TRACK_DEPTH 72, with the
+outline fixed at 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting
+utilization. `make signoff` has run from a clean checkout to a routed layout,
+GDS and hand-off views, and `signoff run` on that layout gives SIGNOFF OPEN:
+every check that fails is listed with its figure in `signoff/pending`. The
+worst open items are the routing congestion at the west pass-through stage
+column, which leaves router markers, DRC markers and shorts there, setup at
+SS, clock slew and port skew in the east stage column, hold in shift mode,
+and the static IR drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 at 889 ps | WNS −14.8 ps, TNS −71.7 ps after the clock tree, unrouted | cts-depth-72 |
-| Hold at SS and FF | slack ≥ 0 | +6.5 ps at FF after hold repair, unrouted | cts-depth-72 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 at 889 ps | −84.2 ps, 69 of 13,488 endpoints, in func mode | signoff-first-pass |
+| Hold at SS and FF | slack ≥ 0 | func +2.2 ps at FF; shift −48.0 ps at SS, 7 endpoints from `scan_in` | signoff-first-pass |
 | Four regions in the event slot | ≤ 168 cycles | 160 cycles (`bench_slot_cycles`) | bench, workload |
 | Jet-list read to tag word | ≤ 10 cycles | 7 cycles, by the pipeline in `doc/plan.rst` | not measured at the ports |
-| Placed cells | about 48,000, at most 96,000 | 47,871 | place-depth-72 |
-| Outline | 2:1, long side east-west, 46% starting utilization | 193.86 × 96.93 µm, 45.9% | place-depth-72 |
-| SLVT share | ≤ 32% of cells | 6.2%, at placement | place-depth-72 |
-| Hold buffers | < 8% of cell area | 7.16% (5,363 buffers) | cts-depth-72 |
-| Static IR drop | ≤ 2% per rail | not run | |
-| Clock slew at every clock-tree pin | ≤ 60 ps at SS | 131.6 ps worst, 47 of 9,132 pins over, unrouted | cts-depth-72 |
-| Port registers near the mean clock arrival | within 44 ps at every corner | 43 track-link and 121 jet-link registers outside at SS, all inside at FF | cts-depth-72 |
-| Pins, macros, layers, scan chains | plan's floorplan | 20 of 20 items pass | `make check-floorplan` on place-depth-72 |
-| Scan shift through every chain | every chain shifts | 16 chains, 6,498 flops, on the placed netlist | `make scan-shift` on place-depth-72 |
+| Placed cells | about 48,000, at most 96,000 | 47,871 placed, 55,406 after clock trees and repair | place-depth-72, signoff-first-pass |
+| Outline | 2:1, long side east-west, 46% starting utilization | 193.86 × 96.93 µm, 45.9%, fixed at RTL freeze | place-depth-72 |
+| SLVT share | ≤ 32% of cells | 9.7% on the routed layout | signoff-first-pass |
+| Hold buffers | < 8% of cell area | 7.38% (5,573 cells) on the routed layout | signoff-first-pass |
+| Static IR drop | ≤ 2% per rail | VDD 6.18%, VSS 9.41%, at 7 and 8 assumed bump points | signoff-first-pass |
+| Clock slew at every clock-tree pin | ≤ 60 ps at every corner and mode | 114.1 ps at SS, 28 of 9,220 pins over, routed; 53.9 ps when built | signoff-first-pass, cts-ports |
+| Port registers near the mean clock arrival | within 44.45 ps at every corner | 57.8 ps at SS, 110 of 1,350 over; 46.5 ps at TT, 9 over | signoff-first-pass |
+| Layers, DRC, LVS | signals on M1 to M7, no marker | 1,547 router markers, 188 DRC markers, 82 shorts, all in the west stage column | signoff-first-pass |
+| Pins, macros, layers, scan chains | plan's floorplan | 20 of 20 items pass | `make check-floorplan` |
+| Scan shift through every chain | every chain shifts | 16 chains, 6,498 flops, on the routed netlist | signoff-first-pass |
 | Control outputs after reset, four-state | none unknown | 0 of 7,384 samples unknown, RTL in Icarus | `make four-state` |
-| Constraints by mode | specification's budgets | lock, taps, constrained, exceptions and sdc pass in `signoff run --early` (SIGNOFF PARTIAL) | place-depth-72 |
-| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs, 100% lines and branches, 29 of 30 and 20 of 20 | `signoff run --only design,bench,coverage,mutants` |
+| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs, 100% lines and branches, 29 of 30 and 20 of 20; gate-level runs pass on both netlists | signoff-first-pass |
+| Equivalence, crossings, grid, macros, power | sign-off checks | pass; 47.9 mW in the workload | signoff-first-pass |
 
-The runs are listed in `runs/runs.rst`, each with a short record.
+The runs are listed in `runs/runs.rst`, each with a short record. The figures
+of the SRAM paths rest on typical-only macro models and are estimates.
 
 ## Tools
 
@@ -60,20 +65,33 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/djt.toml --only lock,design,bench,mutants`, the
-four-state reset simulation (`make four-state`), the flow through placement
-(`make ci-place`), `signoff run --early` on the placed database, the floorplan
-and scan check (`make check-floorplan`) with its own fault test
+It runs `signoff run signoff/djt.toml --only lock,design,bench,mutants,coverage`,
+the four-state reset simulation (`make four-state`), the flow through
+placement (`make ci-place`), `signoff run --early` on the placed database, the
+floorplan and scan check (`make check-floorplan`) with its own fault test
 (`make check-floorplan-fault`), the scan shift simulation (`make scan-shift`)
 and the threshold-voltage mix (`make vt-mix`). Each project check has a fault
-target (`four-state-fault`, `scan-shift-fault`, `vt-mix-fault`) that passes
-only when the check fails on a bad input.
+target (`four-state-fault`, `scan-shift-fault`, `vt-mix-fault`,
+`check-clock-slew-fault`) that passes only when the check fails on a bad
+input.
 
 The flow, stage by stage, into `build/djt/`:
 
-    make synth floorplan pdn scan place
+    make synth floorplan pdn scan place cts route_global route finish gds views
 
-Each stage reruns when the content of its inputs or settings changes.
+Each stage reruns when the content of its inputs or settings changes. The
+whole sign-off, which takes about two and a half hours on eight threads:
+
+    make signoff
+
+It builds to GDS and the views, runs `signoff run signoff/djt.toml` in full
+and then the project's checks on the routed layout: floorplan and scan
+targets, clock slew at every clock-tree pin at SS and FF in both modes
+(`make check-clock-slew`), scan shift, Vt mix and hold buffers, and the
+four-state simulation, each with its fault test. It fails unless the verdict
+is SIGNOFF PASS and every check passes. `make signoff SIGNOFF_ARGS=--record`
+also writes `runs/signoff.csv`. `make bumps` writes the assumed bump points
+of the IR analysis into `signoff/djt_bumps.toml` from the power grid.
 
 ## Layout
 
