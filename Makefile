@@ -14,7 +14,7 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 scan: $(BUILD_DIR)/scan.odb
-place: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.png
+place: $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.png $(BUILD_DIR)/placed_units.png
 ci-place: place
 
 # A stage reruns when the hash of its input files and settings changes, whatever the files' dates.
@@ -68,6 +68,9 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.sha256
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/layout_image.py
 	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD_DIR)/placed.def -rd image=$@
 
+$(BUILD_DIR)/placed_units.png: $(BUILD_DIR)/placed.odb flow/unit_image.py
+	openroad -python -exit -no_splash flow/unit_image.py $(BUILD_DIR)/placed.odb $@
+
 # project checks on the placed database
 PLACE_CHECK_ARGS = --odb $(BUILD_DIR)/placed.odb --floorplan $(BUILD_DIR)/scan.odb --chains $(BUILD_DIR)/scan_chains.txt
 
@@ -78,7 +81,7 @@ check-floorplan-fault: $(BUILD_DIR)/placed.odb
 	openroad -python -exit -no_splash scripts/check_floorplan_fault.py $(PLACE_CHECK_ARGS) --out $(BUILD_DIR)/floorplan_fault
 
 bumps: $(BUILD_DIR)/pdn.odb
-	openroad -python -exit -no_splash scripts/bump_sources.py $(BUILD_DIR)/pdn.odb signoff/djt_bumps.toml
+	openroad -python -exit -no_splash scripts/bump_sources.py $(BUILD_DIR)/pdn.odb signoff/djt_bumps.toml --pad $(BUMP_PAD_UM)
 
 ci:
 	scripts/ci

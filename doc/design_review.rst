@@ -164,17 +164,92 @@ that shows the fix, and whether it has passed.
        layout, 28 of 9,220 pins over, all under one gate of the east stage
        column. Open, listed in ``signoff/pending``.
 
-The testbench has ten runs: workload, backpressure with seeds 1 and 2,
-regport, hold, reset_traffic, reset_transfer, reset_random, regions and
-corners. All ten passed at depth 72 on the RTL with the track cuts, in
-``signoff run --only design,bench``. Sign-off's design and bench groups passed
-14 of 14 items each, and the slot figure (``bench_slot_cycles``) read 160
-cycles.
+The testbench has ten runs of the twelve that sign-off allows: workload,
+backpressure with seeds 1 and 2, regport, hold, reset_traffic, reset_transfer,
+reset_random, regions and corners. Each run also checks the jet-list read to
+tag word latency of every tag word, as given under Tag latency in the
+Currant-DJT ports and registers document. All ten passed at depth 72 on the
+RTL in ``signoff run --only design,bench,mutants,coverage``. Sign-off's design
+and bench groups passed 14 of 14 items each, and the slot figure
+(``bench_slot_cycles``) read 160 cycles.
 
-Sign-off's coverage check measured 397 of 397 lines and 162 of 162 branches.
+Sign-off's coverage check measured 419 of 419 lines and 169 of 169 branches.
 Its mutants check caught 29 of 30 mutants, and 20 of 20 in the control logic.
 The survivor inverts the clock at the CLK pin of the clock gate of one store
-entry (bank 1, entry 40). The entry is then written half a cycle early with the
-same data. The bank handoff leaves no read of the entry in that half cycle, so
-no port shows the change in a zero-delay simulation. It is a timing change,
-which only static timing can judge.
+entry (bank 1, entry 40). Sign-off reports it under another name of the clock
+net (``u_passthru.u_stage1.gen_group[0].u_gate.clk``), but no pass-through gate
+is changed. The entry is then written at the falling edge before its write
+edge, with the same data, because the gate enable and the lane result are
+registered. A gather register samples an entry only at a rising edge, and
+never at the edge at which the entry is written, because the first read of a
+region comes after its last write and the bank handoff puts the next write at
+least six cycles after the last read. No port shows the change in a zero-delay
+simulation. An assertion on the gated clock cannot catch it either, because
+sign-off simulates each mutant on the design as Yosys reads it, without
+assertions. It is a timing change, which only static timing can judge.
+
+
+Reset tests
+===========
+
+The requirements name the reset cases below. The minimum length of each reset
+is four cycles of its own clock, and the testbench applies every reset at that
+length, except the core resets in the even rounds of reset_traffic, which last
+until a register read has reached the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Case
+     - Run
+     - Coverage
+   * - no port takes a transfer while the logic behind it is in reset
+     - every run
+     - The readies and ``tag_valid`` are checked low in every cycle in which
+       the synchronised core reset acts, and the register port outputs while
+       the register-port reset acts.
+   * - ``rst_n`` alone, in mid-traffic
+     - reset_traffic, reset_random, regions
+     - Eight rounds of reset_traffic reset inside a track region, inside a jet
+       region and at random points. Every third round of reset_random and
+       each round of regions reset with traffic flowing.
+   * - ``cfg_rst_n`` alone, in mid-traffic
+     - reset_random, reset_transfer
+     - Every third round of reset_random resets with a request in flight and
+       checks that no tag word is lost. The second sweep of reset_transfer
+       runs with the links at full rate.
+   * - access in the first cycle after ``rst_n`` ends
+     - reset_traffic, and every core reset
+     - In the even rounds of reset_traffic a STATUS read waits through the
+       reset, is taken by the core in its first cycle after it and reads
+       hold and idle. After every core reset, beats and rows are offered and
+       must not be taken, from the first cycle on.
+   * - access in the first cycle after ``cfg_rst_n`` ends
+     - reset_transfer, reset_random
+     - A read armed during the reset starts on the ``cfg_clk`` edge that ends
+       it, in each step of the second sweep and in every third round of
+       reset_random.
+   * - access in the first cycle after both end
+     - reset_transfer, reset_random
+     - The same read after both resets, in each step of the third sweep and
+       in every third round of reset_random. Where the core reset ends last,
+       the read waits and is performed in the core's first cycle.
+   * - both resets together at minimum length
+     - reset_random, reset_transfer
+     - The power-up of reset_random releases each reset on the fourth edge of
+       its clock. The third sweep of reset_transfer and every third round of
+       reset_random overlap the two resets.
+   * - resets from a random start state
+     - reset_random
+     - Twelve rounds at random times and link rates, each with a random
+       request in flight, and the power-up at minimum length. The RTL runs
+       start from zeros. Sign-off's gate-level check repeats every run from
+       three random starts and from all ones, and has not been run with this
+       testbench yet.
+   * - resets in each cycle of a transfer between clocks
+     - reset_transfer
+     - The first sweep puts ``rst_n`` in each ``clk`` cycle of a register
+       write and a register read, and six cycles past their end. The second
+       puts ``cfg_rst_n`` and the third both resets in each of 13 ``cfg_clk``
+       cycles, the core reset either ending first or ending last.

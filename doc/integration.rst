@@ -3,12 +3,83 @@ Currant-DJT integration notes
 ==============================
 
 Currant-DJT is a hard block, one instance per detector sector and six on the
-chip. It sits between the track finder and the sorter. Track words and jet rows
-come in on the north edge, tag words leave on the south edge, and the
-particle-flow block's bus passes through from the west edge to the east edge.
-Each instance is configured through a separate register port. The function, the
-floorplan and the budgets are given in the Currant-DJT plan, and the port
-behaviour in the Currant-DJT ports and registers document.
+chip. Each instance stands in a slot between the track finder and the sorter.
+Track words and jet rows come in on the north edge from the track finder and
+the jet finder, tag words leave on the south edge for the tag receiver, and the
+particle-flow block's bus enters on the west edge and leaves on the east edge
+for the sorter. The host configures each instance through its own register
+port on the south edge. The function, the floorplan and the budgets are given
+in the Currant-DJT plan, and the behaviour at the ports in the Currant-DJT
+ports and registers document.
+
+The block is not signed off (see ``signoff/pending``). Figures marked *first
+pass* were measured on the layout of run signoff-first-pass and are to be
+replaced by those of the release run, the ``make signoff`` run whose layout is
+handed off. Figures without the mark do not change with the layout.
+
+
+Outline
+=======
+
+The abstract is a rectangle of 193.86 × 96.93 µm, long side east-west, with
+its origin at the south-west corner. It was fixed at RTL freeze (Currant-DJT
+plan, RTL freeze) and does not change in later runs. The abstract obstructs
+M1 to M8 over the whole outline, except one routing pitch around each signal
+pin on its own layer, and obstructs M9 everywhere except over the supply
+straps. Chip wiring therefore reaches the block only at its pins.
+
+
+Pins
+====
+
+Every signal pin is a single shape on the outline's edge. Pins on the west and
+east edges are on the east-west layers M4 and M6, and pins on the north and
+south edges on the north-south layers M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 8 12 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Neighbour
+   * - north
+     - ``trk_*`` (word 0 pins to the west of ``jet_*``, word 1 pins to the
+       east) and ``jet_*``
+     - 334
+     - M5, M7
+     - track finder, jet finder
+   * - south
+     - ``clk``, ``rst_n``, ``tag_*``, ``cfg_*`` (south-west), ``scan_*``
+     - 149
+     - M5, M7
+     - tag receiver, host
+   * - west
+     - ``pf_in_valid``, ``pf_in_data``
+     - 513
+     - M4, M6
+     - particle-flow block
+   * - east
+     - ``pf_out_valid``, ``pf_out_data``
+     - 513
+     - M4, M6
+     - sorter
+
+Each bit of the pass-through bus leaves on the east edge at the height at
+which it enters on the west edge. The exact positions are in the pin order
+view, ``views/djt.pins``. Its first line is a header, and each further line
+gives one signal pin as its name, edge, layer and the x and y of its centre in
+µm. The pins are listed counterclockwise from the south-west corner: the south
+edge from west to east, then the east edge from south to north, the north edge
+from east to west and the west edge from north to south.
+
+In the first pass the pass-through pins lay between y = 1.16 and 26.03 µm, the
+track word 0 pins between x = 24.0 and 62.2 µm, the jet row between 88.6 and
+105.3 µm and track word 1 between 131.7 and 192.8 µm. The release run spreads
+the pass-through pins over the band given under Pass-through band in the plan,
+so only its own pin order view holds for the chip.
 
 
 Clocks
@@ -16,62 +87,35 @@ Clocks
 
 The block has two clock pins, both on the south edge. ``clk`` is the core clock
 at 1.125 GHz (889 ps) and ``cfg_clk`` the register port clock at 100 MHz,
-asynchronous to ``clk``. In scan shift both run at 100 MHz. Functional
-outputs on ``clk`` come from registers, and port registers are clocked within
-the plan's skew window of the tree's mean arrival. The Liberty models give the
-insertion delay of each tree. In run signoff-first-pass the mean arrival at the
-registers was 333.5 ps at SS, 252.4 ps at TT and 206.6 ps at FF on ``clk``, and
-65.0 ps, 48.9 ps and 39.6 ps on ``cfg_clk``.
-
-
-Resets and start-up
-===================
-
-``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active
-low and asynchronous at the pin, and each is synchronised inside the block
-into each domain that it resets. All resets inside are synchronous, so the
-clock must run while a reset pin is low, for at least the minimum length given
-in the plan. The two resets need no order between them. The host must hold
-``cfg_req`` low while ``cfg_rst_n`` is low.
-
-After power-up both resets must be asserted. The block then holds both links
-with their readies low, because CTRL.hold resets to 1. The host loads the beam
-spot, thresholds, track cuts, working points, sin/cos tables and resolution
-tables, and then clears CTRL.hold. The tables survive both resets. A core
-reset alone returns the registers to their reset values, so they must be
-loaded again before hold is cleared.
-
-A core reset of one instance loses only that instance's regions in flight. The
-neighbours need not be reset with it. The pass-through keeps running through
-both resets.
-
-
-Pins
-====
+asynchronous to ``clk``. In scan shift both run at 100 MHz. Functional outputs
+on ``clk`` come from registers, and port registers are clocked within the
+plan's window of the tree's mean arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 70 18
+   :widths: 28 18 18 18 18
 
-   * - Edge
-     - Ports
-     - Neighbour
-   * - north
-     - ``trk_*`` (word 0 pins to the west, word 1 pins to the east) and
-       ``jet_*`` (between them)
-     - track finder, jet finder
-   * - south
-     - ``clk``, ``rst_n``, ``tag_*``, ``cfg_*`` (south-west), ``scan_*``
-     - tag receiver, host
-   * - west
-     - ``pf_in_valid``, ``pf_in_data``, on the south part of the edge
-     - particle-flow block
-   * - east
-     - ``pf_out_valid``, ``pf_out_data``, on the south part of the edge
-     - sorter
+   * - Clock tree, first pass
+     - Mean arrival, SS
+     - Mean arrival, FF
+     - Insertion in the model, SS
+     - Insertion in the model, FF
+   * - ``clk``
+     - 333.5 ps
+     - 206.6 ps
+     - 205 to 446 ps
+     - 134 to 268 ps
+   * - ``cfg_clk``
+     - 65.0 ps
+     - 39.6 ps
+     - 50 to 62 ps
+     - 32 to 36 ps
 
-The pin counts per edge and the tracks they use are given under Floorplan in
-the plan. The block writes its pin order as a hand-off view.
+The mean arrival at TT was 252.4 ps on ``clk`` and 48.9 ps on ``cfg_clk``. The
+insertion is the range of the models' minimum and maximum clock tree paths.
+The models' setup and clock-to-output arcs include the block's own trees, so
+the chip must time them with propagated clocks. With an ideal clock OpenSTA
+takes the tree out of the arcs again.
 
 
 Port timing
@@ -79,8 +123,96 @@ Port timing
 
 The port budgets are given under Budgets in the plan. They count from the mean
 clock arrival at the block's port registers, and input hold is checked against
-a minimum input delay of zero. The neighbours must meet the outside share. The
-block is timed with the following drivers and loads at its ports.
+a minimum input delay of zero. The neighbours must meet the outside share.
+The slack below was measured by ``make check-views`` with OpenSTA on the final
+layout and its SPEF, with the func SDC, one corner to a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 13 12 12 13
+
+   * - Ports (func mode)
+     - Outside
+     - Left inside
+     - Setup slack, SS, first pass
+     - Hold slack, SS, first pass
+     - Hold slack, FF, first pass
+     - Setup slack, FF, first pass
+   * - ``trk_*`` inputs
+     - 400 ps
+     - 462 ps
+     - 15.7 ps
+     - 49.8 ps
+     - 23.1 ps
+     - 232.6 ps
+   * - ``jet_*`` inputs
+     - 400 ps
+     - 462 ps
+     - −10.1 ps
+     - 47.3 ps
+     - 21.1 ps
+     - 214.0 ps
+   * - ``trk_ready``
+     - 400 ps
+     - 462 ps
+     - 160.6 ps
+     - 167.8 ps
+     - 82.3 ps
+     - 283.9 ps
+   * - ``jet_ready``
+     - 400 ps
+     - 462 ps
+     - 195.8 ps
+     - 107.0 ps
+     - 52.8 ps
+     - 298.5 ps
+   * - ``tag_ready``
+     - 445 ps
+     - 417 ps
+     - 14.8 ps
+     - 93.1 ps
+     - 46.3 ps
+     - 173.3 ps
+   * - ``tag_valid``, ``tag_word``
+     - 445 ps
+     - 417 ps
+     - 107.3 ps
+     - 106.8 ps
+     - 51.8 ps
+     - 238.1 ps
+   * - ``pf_in_*``
+     - 480 ps
+     - 382 ps
+     - −84.2 ps
+     - 53.2 ps
+     - 16.4 ps
+     - 141.9 ps
+   * - ``pf_out_*``
+     - 480 ps
+     - 382 ps
+     - 76.9 ps
+     - 83.1 ps
+     - 36.3 ps
+     - 226.0 ps
+   * - register port inputs, on ``cfg_clk``
+     - 4 ns
+     - 6 ns
+     - 776.7 ps
+     - none
+     - none
+     - 824.5 ps
+   * - register port outputs, on ``cfg_clk``
+     - 4 ns
+     - 6 ns
+     - 5,759.0 ps
+     - 101.0 ps
+     - 48.1 ps
+     - 5,868.9 ps
+
+The negative setup slack at ``jet_*`` and ``pf_in_*`` is open in
+``signoff/pending``. The register port inputs have no hold check, for the
+reason given under Register port. The block is timed with the following
+drivers and loads at its ports.
 
 .. list-table::
    :header-rows: 1
@@ -99,54 +231,240 @@ block is timed with the following drivers and loads at its ports.
      -
      - 4 fF
 
+OpenSTA does not add the load set by ``set_load`` to a net that has SPEF
+parasitics. On the first-pass layout the arrival at ``trk_ready`` stays the
+same with a load of 1.44, 4 or 23.04 fF. The block's own output figures are
+therefore at zero external load, and the models' tables add the chip's load.
+
 In func mode ``scan_en`` must be held at 0. The scan ports then carry no timed
 path.
+
+
+Timing models
+=============
+
+The Liberty models are written for func mode at SS (0.63 V, 100 C) and at FF,
+one corner to a session. They hold the arcs below and no power data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Arcs
+   * - read inputs of ``trk_*`` and ``jet_*``, ``tag_ready``, ``pf_in_*``
+     - setup and hold against the rising edge of ``clk``
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - setup and hold against the rising edge of ``cfg_clk``
+   * - every functional output
+     - clock-to-output from the rising edge of ``clk``, or of ``cfg_clk``
+       for ``cfg_ack``, ``cfg_err`` and ``cfg_rdata``
+   * - ``rst_n``, ``cfg_rst_n``
+     - setup against the clocks of their synchronisers
+   * - ``clk``, ``cfg_clk``
+     - minimum and maximum clock tree paths
+   * - scan ports, the 106 unread track-word bits
+     - none
+
+The models leave OCV to the chip, are characterised at zero slew at the pins
+and have no source latency. The capacitance of an output pin in the models is
+the block's own net on that pin (up to 28 fF on ``trk_ready``), and the
+clock-to-output tables assume that the chip's analysis counts it into the
+load, as OpenSTA does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Model, first pass, at zero external load
+     - Setup, SS
+     - Setup, FF
+     - Clock-to-output, SS
+     - Clock-to-output, FF
+   * - track link
+     - 75.3 ps
+     - −2.9 ps
+     - 602.0 ps
+     - 369.4 ps
+   * - jet link
+     - 92.5 ps
+     - 12.7 ps
+     - 568.5 ps
+     - 355.5 ps
+   * - tag link
+     - 22.4 ps
+     - 7.6 ps
+     - 609.9 ps
+     - 370.2 ps
+   * - pass-through
+     - 79.2 ps
+     - 1.0 ps
+     - 606.7 ps
+     - 349.0 ps
+   * - register port
+     - 5,136.6 ps
+     - 5,126.8 ps
+     - 256.6 ps
+     - 133.3 ps
+
+Each figure is the worst over the interface's ports, measured from the clock
+pin. The same timing with the driving cells of the func SDC, a BUFx4 at the
+clock pin with a 44 ps slew at SS, is 27 ps later at the outputs at SS and
+11 ps at FF, and its input setup is up to 22 ps and 9 ps smaller.
+
+
+Register port
+=============
+
+The register port runs a four-phase handshake on ``cfg_clk``, given under
+Register port in the ports and registers document. ``cfg_req`` enters the core
+through a two-flop synchroniser in ``clk``, and ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` are held data that the core captures only after it has seen the
+synchronised request. The host must hold them until ``cfg_ack`` rises. The
+acknowledge returns to ``cfg_clk`` through a two-flop synchroniser, and
+``cfg_ack``, ``cfg_err`` and ``cfg_rdata`` come from ``cfg_clk`` registers.
+
+Inside the block the requests are bounded to 4 ns plus one core period from
+the ``cfg_clk`` edge, without clock latency, and have no hold check. The models
+state that bound as a setup against ``cfg_clk``, which is the 10 ns period
+less the bound, plus the block's own delay from the pin to the flip-flop and
+its setup time, and as a hold of zero. The chip must time the register port on
+``cfg_clk`` only, and must not relate any ``cfg_*`` port to ``clk``.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Pin
+     - Synchronised into
+     - Minimum low time
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - links, lanes, store, jet list, jet pipeline, tag FIFO, configuration
+       registers
+   * - ``cfg_rst_n``
+     - ``cfg_clk`` and ``clk``
+     - 4 ``cfg_clk`` cycles (40 ns)
+     - register port outputs, and the core side of the register port
+
+Both resets are active low and asynchronous at the pin. All resets inside are
+synchronous, so the clocks must run while a reset pin is low. The two resets
+need no order between them. The host must hold ``cfg_req`` low while
+``cfg_rst_n`` is low. The edges at which each reset reaches the outputs are
+given under Resets in the ports and registers document. Inside the block
+``rst_n`` and ``cfg_rst_n`` are bounded to one core period from the pin to the
+first synchroniser stage and have no hold check.
+
+After power-up both resets must be asserted. The block then holds both links
+with their readies low, because CTRL.hold resets to 1. The host loads the beam
+spot, thresholds, track cuts, working points, sin/cos tables and resolution
+tables, and then clears CTRL.hold. The tables survive both resets, so a core
+reset alone needs only the registers loaded again before hold is cleared. A
+core reset of one instance loses only that instance's regions in flight, and
+the neighbours need not be reset with it.
 
 
 Pass-through
 ============
 
-``pf_out_*`` follows ``pf_in_*`` by two cycles of ``clk`` in all states of the
-block. The two stages have no reset, so they keep flowing through a reset of
-this block alone and the particle-flow block and the sorter lose no word. For
-the same reason ``pf_out_valid`` is unknown in simulation until ``pf_in_valid``
-has been known for two cycles, and the particle-flow block must drive
-``pf_in_valid`` to a known level from power-up. ``pf_out_data`` is meaningful
-only while ``pf_out_valid`` is high.
+``pf_out_*`` follows ``pf_in_*`` by exactly two cycles of ``clk`` in all states
+of the block. The two stages have no reset, so they keep flowing through a
+reset of this block alone, and the particle-flow block and the sorter lose no
+word. For the same reason ``pf_out_valid`` is unknown in simulation until
+``pf_in_valid`` has been known for two cycles, and the particle-flow block must
+drive ``pf_in_valid`` to a known level from power-up. ``pf_out_data`` holds the
+last valid word while ``pf_out_valid`` is low.
 
 
 Scan
 ====
 
-The block has 16 chains. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
-``cfg_clk``, and each chain's ``scan_in`` and ``scan_out`` bit is gated by
-``scan_en``. In shift mode ``scan_en`` is 1, both clocks run at 100 MHz and
-all ports are timed to 4 ns.
+The block has 16 chains. In shift mode ``scan_en`` is 1, both clocks run at
+100 MHz and all ports are timed to 4 ns. Each ``scan_in`` bit is gated by
+``scan_en``, and each ``scan_out`` bit is the AND of ``scan_en`` and its
+chain's tail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Flip-flops, first pass
+   * - 0 to 14
+     - ``clk``
+     - 430 in chains 3, 7, 8, 10 and 12, 431 in the others
+   * - 15
+     - ``cfg_clk``
+     - 38
+
+The chains hold all 6,498 flip-flops. Hold in shift mode failed by 48.0 ps at
+SS on 7 paths from ``scan_in`` in the first pass (``signoff/pending``).
 
 
 Power
 =====
 
-The supply pins are the M9 straps. Signals stay on M1 to M7. The static drop is
-signed off at 2% on each rail with the block fed at bump points every 50 µm on
-each rail over its M9 straps, so the chip grid must feed those points. Any drop
-in the chip's grid above them is not included. The analysis adds 1.5 mW for
-each 256x32 SRAM and 2.0 mW for each 64x64 regfile.
+The supply pins are the M9 straps, ``VDD`` and ``VSS``. In the first pass there
+were 8 straps of each rail, 1.6 µm wide at a 25 µm pitch. The release run has
+the grid given under Power grid in the plan, so the chip must take the strap
+positions from the release run's abstract.
+
+The static drop is signed off at 2% (14 mV) on each rail with the block fed at
+the bumps assumed under IR drop in the plan, every 50 µm on each rail. The
+chip's bump map must feed at least those points. Any drop in the chip's grid
+above them is not included. The analysis adds 1.5 mW for each 256x32 SRAM and
+2.0 mW for each 64x64 regfile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First pass
+     - Release run
+   * - static drop, ``VDD``
+     - 6.18% (43.3 mV), over the limit
+     - to be filled
+   * - static drop, ``VSS``
+     - 9.41% (65.9 mV), over the limit
+     - to be filled
+   * - power in the workload (estimate)
+     - 47.9 mW
+     - to be filled
+
+The first-pass drop was measured with the first grid, fed at one point for
+each bump.
+
+
+Estimates
+=========
+
+The SRAM and regfile views of the kit are typical-only, and sign-off derates
+their delays by 10%. The following figures rest on them and are estimates:
+every path through a macro inside the block (lane table reads, register port
+table reads and jet-list reads), the power in the workload, which counts the
+macros' own power and the assumed 1.5 and 2.0 mW on top, and the static drop,
+which is driven by that power. No port path passes through a macro, so the
+port slack and the models' arcs do not rest on the macro views.
 
 
 Hand-off views
 ==============
 
-``make gds views`` builds every view from a clean checkout into ``build/djt/``.
-The Liberty models are written one corner to a session from the mode's SDC
-without its driving cells, because with both corners loaded the fast model
-would take the slow clock-to-output, and a driving cell would be counted into
-every arc. The views of run signoff-first-pass come from a layout that is not
-signed off (see ``signoff/pending``).
+``make gds views`` builds every view from the final routed database into
+``build/djt/``. The GDS and the netlist are the ones that sign-off's LVS and
+equivalence judged (``files.gds`` and ``files.odb`` in ``signoff/djt.toml``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 24 46 30
 
    * - View
      - Content
@@ -155,13 +473,13 @@ signed off (see ``signoff/pending``).
      - full layout, the SRAM and regfile macros as empty cells
      - ``final.gds``
    * - abstract LEF
-     - outline, pins and obstructions
+     - outline, pins, supply straps and obstructions
      - ``views/djt.lef``
    * - Liberty, SS
-     - timing model at 0.63 V, 100 C
+     - timing model at 0.63 V, 100 C, func mode
      - ``views/djt_ss.lib``
    * - Liberty, FF
-     - timing model at the fast corner
+     - timing model at the fast corner, func mode
      - ``views/djt_ff.lib``
    * - netlist
      - gate-level Verilog without taps and fill
@@ -169,15 +487,54 @@ signed off (see ``signoff/pending``).
    * - SPEF
      - parasitics extracted from the final layout
      - ``views/djt.spef``
-   * - SDC
-     - constraints of the func mode as written by OpenROAD
-     - ``views/djt.sdc``
+   * - SDC, func
+     - func mode constraints as signed off, written out by OpenROAD
+     - ``views/djt_func.sdc``
+   * - SDC, shift
+     - shift mode constraints as signed off, written out by OpenROAD
+     - ``views/djt_shift.sdc``
    * - pin order
      - signal pins by edge, counterclockwise from the south-west corner
      - ``views/djt.pins``
 
 The macros' layouts are not in the kit, so the chip's GDS merge must supply
-them.
+fakeram7_256x32 and fakeregfile_64x64.
 
-Timing figures through the SRAMs rest on a typical-only SRAM model and are
-estimates.
+``make check-views`` reads the views back, and ``make signoff`` runs it after
+the views are built. It fails when any of the following does not hold.
+
+* OpenROAD reads the abstract and both models. Each signal pin lies on one
+  edge, on a layer across that edge, on the side that the plan gives it, and
+  as the pin order view lists it. The supply pins are on M9, M1 to M8 are
+  obstructed over the outline except around the pins, and no obstruction
+  reaches a pin.
+* The models have the pins of the abstract and the arcs listed under Timing
+  models, against the clock of each interface. Timed through a chip netlist
+  that holds the block, each interface's worst setup and clock-to-output in
+  the model agree within 2 ps with the block's own timing at the same corner.
+  The block's figures come from OpenSTA on the final layout and its SPEF with
+  the func SDC, taken in the models' own terms (no driving cells, OCV, source
+  latency or external load), so any difference larger than rounding is a
+  fault of the model.
+* The netlist view is the signed-off database's own netlist without fill and
+  taps, the GDS and SPEF views are the signed-off files, and the netlists of
+  synthesis and of the layout have the abstract's signal pins.
+* KLayout reads the GDS, its one top cell is the abstract's macro, its outline
+  is the abstract's, and every pin of the abstract has its label in the GDS on
+  the pin's layer and within its shape.
+
+``make check-views-fault`` passes only when the check fails on a copy of the
+abstract with one west pin moved to the east edge, on a copy of the GDS
+without one pin label, and on the FF model read in place of the SS one.
+
+
+Not checked
+===========
+
+* No chip-level router has been run on the abstract.
+* The models' hold arcs are checked for presence only. No model is written
+  for shift mode, whose timing the chip takes from the shift SDC.
+* The models do not follow the slew of the chip's clock at the clock pins.
+* The chip's own merge of the macro layouts and its DRC and LVS with them.
+* The first-pass layout has open DRC, LVS, IR drop, setup and clock slew
+  items, listed in ``signoff/pending``.

@@ -207,6 +207,26 @@ given under Resets.
 CTRL.hold is 1 after a core reset, so both readies stay low until the host
 clears it.
 
+Tag latency
+-----------
+
+The jet-list read to tag word latency of a jet is counted in ``clk`` cycles
+from the edge at which the regfiles sample its row address (edge I of the jet
+pipeline in the Currant-DJT plan) to the edge after which ``tag_valid`` is
+first high with its tag word. Cycles in which the tag link is stalled
+(``tag_valid`` high and ``tag_ready`` low) are not counted, because the
+receiver holds the words then. With ``tag_ready`` high from the read on, the
+latency is exactly the 7 cycles of the jet pipeline, and a stall of n cycles
+delays a tag word by at most n cycles. The specification's limit is 10
+cycles.
+
+An assertion in the RTL, compiled only for simulation, measures every tag word
+in every testbench run. It fails when a latency exceeds the bound
+``DJT_TAG_LATENCY`` (7 unless the macro is defined) or the limit of 10, or
+when the tag words leave in another order than their rows were read.
+``make latency-fault`` builds the testbench with the bound at 6 and passes
+only when the testbench fails on it.
+
 Pass-through
 ------------
 

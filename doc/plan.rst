@@ -860,7 +860,7 @@ Placement
 ---------
 
 Placement follows the data flow from north to south, and the pass-through
-crosses from west to east along a separate corridor.
+crosses from west to east along a separate band.
 
 * North edge. The lane 0 SRAM pair stands at the west end, the jet-list pair in
   the middle and the lane 1 pair at the east end, each flush with the north
@@ -870,8 +870,9 @@ crosses from west to east along a separate corridor.
 * South of centre. The gather ports, reduction, cut network and tag FIFO lie
   over the tag pins, and the register port and configuration registers at the
   south-west.
-* South corridor. The pass-through runs along the south edge in a corridor
-  about 25 µm deep.
+* South band. The pass-through crosses the south half of the block, between
+  the core's south edge and the lane SRAMs, where logic stands at reduced
+  density.
 
 The SRAMs are 42 µm tall, 44% of the core's height, and their pins are M4 stubs
 on one long edge. They therefore stand upright (R0 or MY, never rotated), and
@@ -885,22 +886,60 @@ x = 1.08 µm and the resolution table at x = 27.44 µm, both MY and 18 µm apart
 The two regfiles abut in the middle, the low one R0 and the high one MY. The
 lane 1 SRAMs stand at the east end, both R0.
 
-Pass-through corridor
----------------------
+Pass-through band
+-----------------
 
-The 513 wires run east-west on M4 (pitch 48 nm) and M6 (pitch 64 nm), which
-together offer 36.5 tracks per µm of height. The bus needs 14 µm of them at
-full use and 20 µm at 70% use, so a 25 µm corridor leaves margin where the
-crossbar's wiring is densest. Stage 1 is a column beside the west edge and
-stage 2 a column beside the east edge. Each column holds 513 SDFHx1 (about
-190 µm², some 8 µm wide across the corridor at full density) and its eight
-clock gates, and only these columns exclude other cells. The rest of the
-corridor holds logic at reduced density through a partial placement blockage,
-and the crossbar stays north of it.
+The 513 bus wires cross the block on M4 and M6 in a band along the south edge.
+The band reaches from the core's south edge up to 2 µm below the halo of the
+lane SRAMs, which leaves it 48.6 µm deep (180 rows). Stage 1 is a column beside
+the west edge and stage 2 a column beside the east edge, each as tall as the
+band. Only the columns exclude other cells. Between them, a soft placement
+blockage holds logic to at most 70% density.
 
-In run place-depth-72 the corridor is 25.1 µm deep and holds logic at no more
-than 50% density. The stage 1 column is 12.6 µm wide. The stage 2 column is
-16.5 µm wide, because it also holds the output inverters and port buffers.
+A first layout with a 25 µm corridor failed to route at the stage 1 column (run
+signoff-first-pass), because its budget counted only the bus wires. The budget
+below counts what the column itself needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 25 µm corridor
+     - 48.6 µm band
+   * - Stage 1 column (513 SDFHx1, 8 clock gates, 189 µm²)
+     - 12.6 × 25.1 µm at 60%
+     - 11.1 × 48.6 µm at 35%
+   * - Hold cells on the ``pf_in`` inputs (990, 101 µm², run
+       signoff-first-pass)
+     - outside the column, so each input crossed it twice
+     - inside the column, which then stands at 54%
+   * - Pin accesses in the column (D, Q and SI of 513 flip-flops)
+     - 4.9 per µm²
+     - 2.8 per µm²
+   * - M4 and M6 tracks across the band, less the M6 straps
+     - 860
+     - 1,670
+   * - Share of those tracks that the bus takes
+     - 60%
+     - 31%
+   * - Pin pitch on the west and east edges
+     - 49 nm, on every track
+     - 95 nm, alternately M4 and M6
+
+Each bus bit enters at the same height on the west edge as it leaves on the
+east edge, so its wire runs straight. The pins are placed by the floorplan
+script, evenly over the band, in bit order from the south. The buffers and
+hold cells that the flow adds between a bus pin and its stage flip-flop join
+that stage's column, so no input wire leaves the column before its
+flip-flop. The column's own clock tree stays inside it. The bus may use M4 and
+M6 only for its long runs, since M5 and M7 run north-south and carry the
+crossbar and the supply straps.
+
+A deeper corridor with the old pin spacing was tried in run
+place-corridor-32, and lost 400 ps on the lane 1 beam-spot products. The band
+therefore limits logic density to 70% rather than 50%, so that the
+configuration registers in the south-west keep their place near the lanes.
 
 Pins
 ----
@@ -923,13 +962,13 @@ Pins
      - 149
      - 4% of 3,980 M5 tracks
    * - west
-     - ``pf_in_valid``, ``pf_in_data``, within the corridor
+     - ``pf_in_valid``, ``pf_in_data``, within the band
      - 513
-     - 56% of 911 M4 and M6 tracks
+     - 29% of 1,771 M4 and M6 tracks
    * - east
-     - ``pf_out_valid``, ``pf_out_data``, within the corridor
+     - ``pf_out_valid``, ``pf_out_data``, within the band
      - 513
-     - 56% of 911 M4 and M6 tracks
+     - 29% of 1,771 M4 and M6 tracks
 
 Power grid
 ----------
@@ -937,23 +976,89 @@ Power grid
 Signals use M1 to M7, and M8 and M9 carry only power. The grid is built from
 the following layers.
 
-* M1 rails with M2 followpins along the rows.
-* M5 and M6 straps over the core.
-* M7 straps joining M6 to M8. M6 and M8 both run east-west, and without M7 the
-  upper mesh would meet the lower straps nowhere.
-* An M8 and M9 mesh. The M9 straps are the block's supply pins.
-* Over each SRAM and regfile, a macro grid of M5 straps joined to its M4 supply
-  pins. M1 to M4 are blocked over the macro, and the M4 pins run across its
-  whole width, so each M5 strap over it meets all of them.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 25 40
+
+   * - Layer
+     - Direction
+     - Straps (width, pitch of each rail)
+     - Use
+   * - M1, M2
+     - east-west
+     - 18 nm, every row
+     - rails along the rows
+   * - M5
+     - north-south
+     - 0.12 µm, 5.4 µm
+     - joins the rails' via stacks to M6
+   * - M6
+     - east-west
+     - 0.288 µm, 5.4 µm
+     - spreads current between M5 and M7
+   * - M7
+     - north-south
+     - 0.544 µm, 5.4 µm
+     - joins M6 to M8, which both run east-west
+   * - M8, M9
+     - east-west, north-south
+     - 1.8 µm, 6.0 µm
+     - mesh under the bumps; the M9 straps are the block's supply pins
+
+Over each SRAM and regfile, a macro grid of M5 straps at a 1.8 µm pitch is
+joined to the macro's M4 supply pins. M1 to M4 are blocked over the macro, and
+the M4 pins run across its whole width, so each M5 strap over it meets all of
+them. The core's M6 and M7 straps pass over the macros.
 
 IR drop
 -------
 
-The static drop must be at most 2% on each rail. The block is one level, so it
-keeps the whole of that limit. The analysis is fed at the chip's bump points,
-assumed every 50 µm on each rail over the M9 straps, because feeding the whole
-straps would read optimistically. For the analysis, 1.5 mW is added for each
-256x32 SRAM and 2.0 mW for each 64x64 regfile.
+The static drop must be at most 2% (14 mV) on each rail. The block is one
+level, so it keeps the whole of that limit. The analysis is fed at the chip's
+bumps, assumed every 50 µm on each rail in a checkerboard over the block. Each
+bump is taken as a 16 µm square pad that lands on every M9 strap of its rail
+beneath it. The chip's bump map must give at least this much, or the block's
+drop figure no longer holds. For the analysis, 1.5 mW is added for each 256x32
+SRAM and 2.0 mW for each 64x64 regfile. The sign-off command adds these to
+the macros' own Liberty power, so they count 4.7 and 8.2 mW in the workload,
+which overstates the macros' share.
+
+The first grid had a 25 µm M8 and M9 mesh of 1.6 µm straps and M7 straps every
+10.8 µm, and dropped 6.2% on VDD and 9.4% on VSS at the jet-list regfiles (run
+signoff-first-pass, fed at one point for each bump). The segments of the
+analysis's current report, ranked by ``scripts/ir_segments.py``, show where
+the drop lies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Segment
+     - Drop
+     - Cause
+   * - M9 strap from the bump beside the regfiles to the next M8 crossing
+     - 25 mV
+     - 6.7 mA along 14 µm of a 1.6 µm strap
+   * - other M9 straps between M8 crossings
+     - 9 to 16 mV
+     - 25 µm between crossings
+   * - M7 strap over the regfiles
+     - 9 mV
+     - one strap of each rail over a macro 8.4 µm wide
+   * - M6 straps beside the regfiles
+     - 8 mV
+     - 4.7 µm between M7 crossings
+   * - M5
+     - 2 mV
+     -
+   * - M1 and M2
+     - under 1 mV
+     -
+
+The grid above therefore shortens the M9 and M8 segments from 25 µm to 6 µm,
+puts three straps of each rail on M8 and M9 where there was one, doubles the
+M7 straps, and feeds each bump over its pad. Its budget is 8 mV in the M8 and
+M9 mesh, 3 mV in M6 and M7 and 1 mV below, against the 14 mV limit.
 
 
 Budgets

@@ -1,5 +1,6 @@
 # clock trees
 CLOCK_SLEW_PS           := 60
+CLOCK_BUILD_SLEW_PS     := 48
 CLOCK_WIRE_LAYER        := M5
 CTS_BUFFERS             := BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER         := BUFx24_ASAP7_75t_L
@@ -10,6 +11,7 @@ CTS_BUFFER_DISTANCE     := 30
 CTS_GATE_CLUSTER_SIZE   := 4
 CTS_GATE_CLUSTER_DIAMETER := 20
 CLOCK_GATE_CELLS        := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_L)
+CLOCK_TREE_SIZES        := $(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 CLOCK_REPAIR_PASSES     := 4
 PORT_REGISTER_PORTS     := trk_* jet_* tag_* pf_in_* pf_out_*
 PORT_REGISTER_WINDOW_PS := 44
@@ -22,9 +24,9 @@ HOLD_MARGIN_PS          := 10
 HOLD_BUFFER_PERCENT     := 15
 HOLD_CELLS              := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
-CTS_SETTINGS            := CLOCK_SLEW_PS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_CLUSTER_SIZE \
+CTS_SETTINGS            := CLOCK_SLEW_PS CLOCK_BUILD_SLEW_PS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_CLUSTER_SIZE \
                            CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER \
-                           CLOCK_GATE_CELLS CLOCK_REPAIR_PASSES PORT_REGISTER_PORTS PORT_REGISTER_WINDOW_PS \
+                           CLOCK_GATE_CELLS CLOCK_TREE_SIZES CLOCK_REPAIR_PASSES PORT_REGISTER_PORTS PORT_REGISTER_WINDOW_PS \
                            PORT_REGISTER_GUARD_PS PORT_REGISTER_MOVE_ROUNDS MACRO_CLOCK_EARLY_PS MACRO_CLOCK_BUFFER \
                            SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS
 
@@ -34,12 +36,20 @@ ROUTE_CLOCK_LAYERS      := M4-M7
 ROUTE_ADJUSTMENT        := 0.25
 CONGESTION_ITERATIONS   := 10
 OVERFLOW_LIMIT          := 500
+ROUTE_SLEW_MARGIN_PS    := 8
 SETUP_LIMIT_PS          := -150
 ROUTE_ITERATIONS        := 8
 
 GLOBAL_ROUTE_SETTINGS   := ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_ADJUSTMENT CONGESTION_ITERATIONS OVERFLOW_LIMIT \
+                           ROUTE_SLEW_MARGIN_PS \
                            SETUP_LIMIT_PS
 ROUTE_SETTINGS          := ROUTE_SIGNAL_LAYERS ROUTE_ITERATIONS
+
+# engineering change on the routed layout
+ECO_SLEW_MARGIN_PS      := 5
+ECO_ROUTE_ITERATIONS    := 4
+
+ECO_SETTINGS            := ECO_SLEW_MARGIN_PS ECO_ROUTE_ITERATIONS
 
 # finishing and views
 FILL_CELLS              := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
@@ -48,20 +58,22 @@ LAYER_MAP_TECH          := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS                := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_BLACK_BOXES         := fakeram.* fakeregfile.*
 VIEW_CORNERS            := ss ff
+VIEW_MODES              := func shift
 
 FINISH_SETTINGS         := FILL_CELLS RCX_RULES
 GDS_SETTINGS            := LAYER_MAP_TECH CELL_GDS GDS_BLACK_BOXES
-VIEW_SETTINGS           := VIEW_CORNERS
+VIEW_SETTINGS           := VIEW_CORNERS VIEW_MODES
 
-export $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS) $(GDS_SETTINGS) $(VIEW_SETTINGS)
+export $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINISH_SETTINGS) $(GDS_SETTINGS) $(VIEW_SETTINGS)
 
 MEASURED = /usr/bin/time -f "$(1): %e s, %M kB peak" -a -o $(BUILD_DIR)/backend_usage.txt
 
-.PHONY: cts route_global route finish gds views backend check-clock-slew check-clock-slew-fault
+.PHONY: cts route_global route eco finish gds views backend check-clock-slew check-clock-slew-fault
 
 cts: $(BUILD_DIR)/cts.odb
 route_global: $(BUILD_DIR)/route_global.odb
 route: $(BUILD_DIR)/routed.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 views: $(BUILD_DIR)/views/djt.lef
@@ -86,7 +98,13 @@ $(BUILD_DIR)/route.sha256: $(BUILD_DIR)/route_global.odb flow/common.tcl flow/ro
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.sha256
 	$(call run_stage,route,$(call MEASURED,route) $(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl)
 
-$(BUILD_DIR)/finish.sha256: $(BUILD_DIR)/routed.odb $(SDC_FILES) flow/common.tcl flow/finish.tcl FORCE
+$(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/routed.odb $(SDC_FILES) flow/common.tcl flow/eco.tcl FORCE
+	$(call stamp,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINISH_SETTINGS))
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
+	$(call run_stage,eco,$(call MEASURED,eco) $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl)
+
+$(BUILD_DIR)/finish.sha256: $(BUILD_DIR)/eco.odb $(SDC_FILES) flow/common.tcl flow/finish.tcl FORCE
 	$(call stamp,$(COMMON_SETTINGS) $(FINISH_SETTINGS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.sha256
@@ -111,6 +129,10 @@ $(BUILD_DIR)/views/djt.lef: $(BUILD_DIR)/views.sha256
 	  $(call MEASURED,views_$(word 1,$(VIEW_CORNERS))) $(OPENROAD) -log $(BUILD_DIR)/views_$(word 1,$(VIEW_CORNERS)).log flow/views.tcl)
 	$(call run_stage,views_$(word 2,$(VIEW_CORNERS)),VIEW_CORNER=$(word 2,$(VIEW_CORNERS)) \
 	  $(call MEASURED,views_$(word 2,$(VIEW_CORNERS))) $(OPENROAD) -log $(BUILD_DIR)/views_$(word 2,$(VIEW_CORNERS)).log flow/views.tcl)
+	$(call run_stage,views_$(word 1,$(VIEW_MODES)),VIEW_CORNER=$(word 1,$(VIEW_CORNERS)) VIEW_MODE=$(word 1,$(VIEW_MODES)) \
+	  $(call MEASURED,views_$(word 1,$(VIEW_MODES))) $(OPENROAD) -log $(BUILD_DIR)/views_$(word 1,$(VIEW_MODES)).log flow/views.tcl)
+	$(call run_stage,views_$(word 2,$(VIEW_MODES)),VIEW_CORNER=$(word 1,$(VIEW_CORNERS)) VIEW_MODE=$(word 2,$(VIEW_MODES)) \
+	  $(call MEASURED,views_$(word 2,$(VIEW_MODES))) $(OPENROAD) -log $(BUILD_DIR)/views_$(word 2,$(VIEW_MODES)).log flow/views.tcl)
 
 # clock-tree slew on the final layout, each corner and mode in a session of its own
 CLOCK_SLEW_MODES = func:constraints/djt_func.sdc shift:constraints/djt_shift.sdc

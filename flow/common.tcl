@@ -143,6 +143,133 @@ proc stage_cells {pattern port_pattern} {
   return [dict values $cells]
 }
 
+# worst setup at SS and hold at FF, with the three worst endpoints of each
+proc report_slack {stage step} {
+  foreach {scene side label} {ss max setup ff min hold} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 3 -sort_by_slack] {
+      lappend ends [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    puts [format "%s: %s, %s at %s, WNS %.1f ps, TNS %.1f ps, worst at %s" $stage $step $label [string toupper $scene] \
+      [expr {[sta::worst_slack_scene [sta::find_scene $scene] $side] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side] * 1e12}] [join $ends {, }]]
+  }
+}
+
+# Each buffer or clock gate of the trees whose load pins are over the limit steps up to the next size of its
+# kind, until none is over or the largest size is reached.
+proc clock_tree_drivers {} {
+  set pending {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set drivers {}
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        dict set drivers [$inst getName] [list $inst $iterm]
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK} && [$input getNet] ne "NULL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc upsize_clock_tree {stage limit} {
+  set sizes {}
+  foreach family [list $::env(CLOCK_GATE_CELLS) $::env(CLOCK_TREE_SIZES)] {
+    foreach master [lrange $family 0 end-1] next [lrange $family 1 end] {
+      dict set sizes $master $next
+    }
+  }
+  set upsized 0
+  foreach pass {1 2 3 4} {
+    sta::find_timing
+    set count 0
+    foreach driver [clock_tree_drivers] {
+      lassign $driver inst output
+      set worst 0.0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+      set master [[$inst getMaster] getName]
+      if {$worst > $limit && [dict exists $sizes $master]} {
+        puts [format "%s: %s (%s) drives pins at %.1f ps, now %s" $stage [$inst getName] $master $worst [dict get $sizes $master]]
+        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+        incr count
+      }
+    }
+    incr upsized $count
+    if {!$count} {
+      break
+    }
+  }
+  return $upsized
+}
+
+# Hold is repaired with the kit's hold cells alone, which give more delay for their area than buffers. The
+# platform bars them only by name, and the repair would otherwise pick its smallest buffer. The func SDC holds the
+# scan ports by case analysis, so the scan inputs are then freed and given their shift-mode hold budget, and
+# repaired again, before the case analysis is restored.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  set_dont_use [get_lib_cells */BUF*]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+  set chain 0
+  foreach {clock count} $::env(SCAN_DOMAINS) {
+    set inputs {}
+    for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
+      lappend inputs [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $inputs
+  }
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+  unset_case_analysis [get_ports scan_in*]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  puts [format "hold: shift-mode scan inputs, worst hold at FF %.1f ps" [expr {[sta::worst_slack_scene [sta::find_scene ff] min] * 1e12}]]
+  set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+  set_case_analysis 0 [get_ports scan_in*]
+
+  unset_dont_use [get_lib_cells */BUF*]
+  set_dont_use "$::env(DONT_USE_CELLS) $::env(HOLD_CELLS)"
+}
+
+# Buffers added at the bus pins, by repair or for hold, join their stage's column.
+proc join_stage_columns {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach {side pattern ports} [list west $::env(PASS_STAGE1) pf_in_* east $::env(PASS_STAGE2) pf_out_*] {
+    set group [$block findGroup pass_$side]
+    foreach inst [stage_cells $pattern $ports] {
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  return $joined
+}
+
 # Every macro inside the core, upright, clear of the others and with its M4 pins on their tracks.
 proc check_macros {} {
   set block [ord::get_db_block]

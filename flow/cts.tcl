@@ -564,9 +564,9 @@ puts "cts: $joined clock buffers joined the stage columns"
 detailed_placement
 set_propagated_clock [all_clocks]
 set_max_transition $::env(CLOCK_SLEW_PS) -clock_path [all_clocks]
-puts "cts: [upsize_clock_gates $::env(CLOCK_SLEW_PS)] clock gates upsized"
+puts "cts: [upsize_clock_gates $::env(CLOCK_BUILD_SLEW_PS)] clock gates upsized"
 detailed_placement
-repair_clock_slew tree $::env(CLOCK_SLEW_PS)
+repair_clock_slew tree $::env(CLOCK_BUILD_SLEW_PS)
 
 # Pin slews and arrivals read by get_property stay stale after an edit until the timer is updated, hence the calls
 # to sta::find_timing below.
@@ -772,6 +772,9 @@ proc balance_port_registers {round} {
     buffers of their own, $removed emptied leaf buffers removed, $delayed early port registers delayed by $delays buffers"
 }
 
+# The slew repair adds repeaters and moves arrivals, so it comes ahead of the balance.
+repair_clock_slew final $::env(CLOCK_BUILD_SLEW_PS)
+
 # The moves overshoot at times, so the last round only delays.
 for {set round 1} {$round <= $::env(PORT_REGISTER_MOVE_ROUNDS) + 1} {incr round} {
   balance_port_registers $round
@@ -782,7 +785,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_max_transition $::env(CLOCK_SLEW_PS) -clock_path [all_clocks]
-repair_clock_slew final $::env(CLOCK_SLEW_PS)
 
 set report $::env(BUILD_DIR)/cts.rpt
 tee -quiet -file $report {report_clock_skew -scenes ss}
@@ -800,14 +802,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# Hold is repaired with the kit's hold cells alone, which give more delay for their area than buffers. The
-# platform bars them only by name, and the repair would otherwise pick its smallest buffer.
-unset_dont_use $::env(HOLD_CELLS)
-set_dont_use [get_lib_cells */BUF*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-unset_dont_use [get_lib_cells */BUF*]
-set_dont_use "$::env(DONT_USE_CELLS) $::env(HOLD_CELLS)"
+repair_hold
 report_hold_buffers cts $before
+puts "cts: [join_stage_columns] buffers joined the stage columns"
 
 detailed_placement
 optimize_mirroring

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $::env(BUILD_DIR)/routed.odb
+read_db $::env(BUILD_DIR)/eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
@@ -56,12 +56,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "finish: $cells cells besides macros, taps and fill"
-foreach {scene side label} {ss max setup ff min hold} {
-  set ends {}
-  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 3 -sort_by_slack] {
-    lappend ends [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  puts [format "finish: %s at %s, extracted, WNS %.1f ps, TNS %.1f ps, worst at %s" $label [string toupper $scene] \
-    [expr {[sta::worst_slack_scene [sta::find_scene $scene] $side] * 1e12}] \
-    [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side] * 1e12}] [join $ends {, }]]
-}
+report_slack finish extracted

@@ -137,9 +137,15 @@ foreach inst [$block getInsts] {
 
 source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
 
-# pass-through corridor along the south edge, with a stage column at each end
-set depth [expr {ceil($::env(CORRIDOR_DEPTH) / $row_height) * $row_height}]
-set corridor_top [expr {[$core yMin] + [dbu $depth]}]
+# pass-through band along the south edge, from the core's edge up to a gap below the lane macros' halos, with a
+# stage column at each end
+set lane_bottom [$core yMax]
+foreach pattern [concat $::env(LANE0_MACROS) $::env(LANE1_MACROS)] {
+  set lane_bottom [expr {min($lane_bottom, [[[find_macro $pattern] getBBox] yMin])}]
+}
+set band_top [expr {$lane_bottom - [dbu $::env(MACRO_ROWS_HALO_Y)] - [dbu $::env(PASS_BAND_GAP)]}]
+set band_top [expr {[$core yMin] + ($band_top - [$core yMin]) / [dbu $row_height] * [dbu $row_height]}]
+set depth [um [expr {$band_top - [$core yMin]}]]
 foreach {side pattern ports} [list west $::env(PASS_STAGE1) pf_in_* east $::env(PASS_STAGE2) pf_out_*] {
   set members [stage_cells $pattern $ports]
   if {![llength $members]} {
@@ -162,7 +168,7 @@ foreach {side pattern ports} [list west $::env(PASS_STAGE1) pf_in_* east $::env(
   }
   set region [odb::dbRegion_create $block pass_$side]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x_min [$core yMin] $x_max $corridor_top
+  odb::dbBox_create $region $x_min [$core yMin] $x_max $band_top
   set group [odb::dbGroup_create $region pass_$side]
   foreach inst $members {
     $group addInst $inst
@@ -172,7 +178,7 @@ foreach {side pattern ports} [list west $::env(PASS_STAGE1) pf_in_* east $::env(
 
 # The corridor between the columns keeps logic at reduced density, to leave M4 and M6 for the bus. It is soft,
 # because the legaliser and the clock tree builder take any other blockage as hard, whatever its density.
-set corridor [odb::dbBlockage_create $block $corridor_west [$core yMin] $corridor_east $corridor_top]
+set corridor [odb::dbBlockage_create $block $corridor_west [$core yMin] $corridor_east $band_top]
 $corridor setMaxDensity $::env(CORRIDOR_DENSITY)
 $corridor setSoft
 puts [format "floorplan: corridor %.3f to %.3f um east, %.3f um deep, at most %s%% cells" \

@@ -34,18 +34,29 @@ proc edge_range {edge from to} {
   return [format "%s:%.3f-%.3f" $edge [um $from] [um $to]]
 }
 
-# pass-through bus on the south part of the west and east edges, each bit straight across
+# The pass-through bus is spread evenly over the west and east edges of its band, each bit straight across and
+# alternately on M4 and M6, so that no stretch of the edge is crowded. place_pins leaves these pins where they are.
 set west [lindex [[$block findRegion pass_west] getBoundaries] 0]
 set east [lindex [[$block findRegion pass_east] getBoundaries] 0]
-set pass_bottom [$core yMin]
+set pass_bottom [$west yMin]
 set pass_top [$west yMax]
-set_io_pin_constraint -pin_names [ports pf_in_*] -region [edge_range left $pass_bottom $pass_top]
-set_io_pin_constraint -pin_names [ports pf_out_*] -region [edge_range right $pass_bottom $pass_top]
-set mirrored {pf_in_valid pf_out_valid}
-foreach name [ports pf_in_data*] {
-  lappend mirrored $name [string map {pf_in_ pf_out_} $name]
+set bits [concat pf_in_valid [lsort -dictionary [ports pf_in_data*]]]
+set step [expr {double($pass_top - $pass_bottom) / [llength $bits]}]
+set index 0
+foreach name $bits {
+  set layer [lindex $::env(PIN_LAYERS_HORIZONTAL) [expr {$index % 2}]]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set origin [lindex [$grid getGridY] 0]
+  set pitch [expr {[lindex [$grid getGridY] 1] - $origin}]
+  set y [expr {$pass_bottom + ($index + 0.5) * $step}]
+  set y [expr {$origin + round(($y - $origin) / $pitch) * $pitch}]
+  set width [[[ord::get_db_tech] findLayer $layer] getWidth]
+  foreach pin [list $name [string map {pf_in_ pf_out_} $name]] x [list [$die xMin] [$die xMax]] {
+    place_pin -pin_name $pin -layer $layer -location [list [um $x] [um $y]] -pin_size [list 0.096 [um $width]] \
+      -force_to_die_boundary
+  }
+  incr index
 }
-set_io_pin_constraint -mirrored_pins $mirrored
 
 # track and jet links on the north edge, over the logic they feed
 lassign [span $::env(LANE0_MACROS)] - lane0_east

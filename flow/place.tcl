@@ -25,7 +25,10 @@ foreach blockage [$block getBlockages] {
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 detailed_placement
 
+# While the rest is placed, a hard blockage over each column keeps other cells out of its free rows, which the
+# legaliser would otherwise have to clear once the column is fenced again.
 set fences {}
+set column_blockages {}
 foreach group [$block getGroups] {
   set members [$group getInsts]
   foreach inst $members {
@@ -33,6 +36,11 @@ foreach group [$block getGroups] {
   }
   lappend fences [list [$group getRegion] [$group getName] $members]
   odb::dbGroup_destroy $group
+}
+foreach fence $fences {
+  foreach box [[lindex $fence 0] getBoundaries] {
+    lappend column_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 foreach corridor $corridors {
   lassign $corridor x_min y_min x_max y_max density soft
@@ -49,6 +57,9 @@ place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYE
   -min_distance 1 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+foreach blockage $column_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach fence $fences {
   lassign $fence region name members
   set group [odb::dbGroup_create $region $name]
@@ -61,6 +72,49 @@ foreach fence $fences {
 source $::env(FLOW_DIR)/scan_stitch.tcl
 check_endpoints $::env(SDC_FILE)
 
+# port buffers
+# Each port that switches meets a buffer at its pin, but for the clock ports, which the trees drive. A pass-through
+# port's buffer joins its stage's column.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set bare [expr {[llength $iterms] > 1}]
+  foreach iterm $iterms {
+    set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -net [$net getName] -buffer_cell [lindex $::env(BUFFER_CELL) 0] -location $location \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+  foreach {side ports} {west pf_in_* east pf_out_*} {
+    if {[string match $ports [$bterm getName]]} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match port_buffer_* [[$iterm getInst] getName]]} {
+          [$block findGroup pass_$side] addInst [$iterm getInst]
+        }
+      }
+    }
+  }
+}
+puts "place: $port_buffers port buffers"
+
 # repair at placement
 # The SDC holds scan_en by case analysis, which hides its net and the chain wires from the electrical
 # repair, so the case analysis is lifted for repair_design alone.
@@ -70,15 +124,7 @@ repair_design
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 repair_timing -setup -repair_tns 100
 
-# buffers added at the bus pins join their stage's column
-foreach {side pattern ports} [list west $::env(PASS_STAGE1) pf_in_* east $::env(PASS_STAGE2) pf_out_*] {
-  set group [$block findGroup pass_$side]
-  foreach inst [stage_cells $pattern $ports] {
-    if {[$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-    }
-  }
-}
+puts "place: [join_stage_columns] buffers joined the stage columns"
 global_connect
 
 detailed_placement

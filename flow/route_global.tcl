@@ -12,18 +12,6 @@ set block [ord::get_db_block]
 set report $::env(BUILD_DIR)/route.rpt
 file delete -force $report
 
-proc report_timing_summary {step} {
-  foreach {scene side label} {ss max setup ff min hold} {
-    set ends {}
-    foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 3 -sort_by_slack] {
-      lappend ends [format "%s %.1f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    }
-    puts [format "route: %s, %s at %s, WNS %.1f ps, TNS %.1f ps, worst at %s" $step $label [string toupper $scene] \
-      [expr {[sta::worst_slack_scene [sta::find_scene $scene] $side] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side] * 1e12}] [join $ends {, }]]
-  }
-}
-
 # global route, signals up to M7 and the supplies alone above
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
@@ -57,27 +45,25 @@ if {[ord::openroad_gui_compiled]} {
 tee -quiet -file $report {report_wire_length -net * -global_route -summary}
 
 estimate_parasitics -global_routing
-report_timing_summary "global route"
+report_slack route "global route"
 set setup [expr {[sta::worst_slack_scene [sta::find_scene ss] max] * 1e12}]
 if {$overflow > $::env(OVERFLOW_LIMIT) || $setup < $::env(SETUP_LIMIT_PS)} {
   error [format "global route left %d congested gcells and %.1f ps of setup, past the limits of %s and %s ps" \
     $overflow $setup $::env(OVERFLOW_LIMIT) $::env(SETUP_LIMIT_PS)]
 }
 
-# repair on the global route
+# repair on the global route, the clock trees first, with a margin for detailed routing
+puts "route: [upsize_clock_tree route [expr {$::env(CLOCK_SLEW_PS) - $::env(ROUTE_SLEW_MARGIN_PS)}]] clock-tree cells upsized"
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
-unset_dont_use $::env(HOLD_CELLS)
-set_dont_use [get_lib_cells */BUF*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-unset_dont_use [get_lib_cells */BUF*]
-set_dont_use "$::env(DONT_USE_CELLS) $::env(HOLD_CELLS)"
+repair_hold
+puts "route: [join_stage_columns] buffers joined the stage columns"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD_DIR)/congestion_repaired.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
-report_timing_summary "repaired"
+report_slack route "repaired"
 
 # The kit's technology LEF has no antenna rules, so check_antennas has nothing to measure and no diode is placed.
 check_antennas -report_file $::env(BUILD_DIR)/antenna.rpt

@@ -25,8 +25,9 @@ def bumps(block):
             for i in range(-columns, columns + 1) for j in range(-rows, rows + 1)]
 
 
-# one point a bump, on the centre line of the nearest strap of its rail
-def sources(block, net, layer, sites):
+# Each bump is a square pad on its rail's M9 straps. It feeds every strap of its rail under the pad, at points spaced
+# one strap width apart along the strap, so that the solver sees the pad's footprint rather than one point.
+def sources(block, net, layer, sites, pad):
     scale = block.getDbUnitsPerMicron()
     found = straps(net, layer)
     if not found:
@@ -37,17 +38,21 @@ def sources(block, net, layer, sites):
         if rail != net.getSigType():
             continue
         along, across = (y, x) if vertical else (x, y)
-
-        def distance(box):
+        for box in found:
             low, high = (box.xMin(), box.xMax()) if vertical else (box.yMin(), box.yMax())
-            return abs((low + high) / 2 / scale - across)
-        nearest = min(found, key=distance)
-        if distance(nearest) > PITCH_UM / 2:
-            continue
-        low, high = (nearest.yMin(), nearest.yMax()) if vertical else (nearest.xMin(), nearest.xMax())
-        centre = ((nearest.xMin() + nearest.xMax()) if vertical else (nearest.yMin() + nearest.yMax())) / 2 / scale
-        along = min(max(along, low / scale + 0.5), high / scale - 0.5)
-        points.add((round(centre, 3), round(along, 3)) if vertical else (round(along, 3), round(centre, 3)))
+            centre = (low + high) / 2 / scale
+            width = (high - low) / scale
+            if abs(centre - across) > pad / 2:
+                continue
+            start, end = (box.yMin(), box.yMax()) if vertical else (box.xMin(), box.xMax())
+            start = max(start / scale + width / 2, along - pad / 2 + width / 2)
+            end = min(end / scale - width / 2, along + pad / 2 - width / 2)
+            steps = int(math.floor((end - start) / width + 1e-6))
+            for step in range(steps + 1):
+                point = start + step * width
+                points.add((round(centre, 3), round(point, 3)) if vertical else (round(point, 3), round(centre, 3)))
+    if not points:
+        raise SystemExit(f"no bump of {net.getName()} lands on a {layer} strap")
     return sorted(points)
 
 
@@ -55,6 +60,7 @@ def main():
     parser = argparse.ArgumentParser(description="Writes sign-off's IR-drop feed points at assumed bump sites.")
     parser.add_argument("odb")
     parser.add_argument("out")
+    parser.add_argument("--pad", type=float, required=True, help="bump pad width in um")
     args = parser.parse_args()
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
@@ -62,10 +68,10 @@ def main():
     supplies = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND") and net.isSpecial()]
     if not supplies:
         raise SystemExit(f"{args.odb} has no supply net")
-    lines = [f"# written by scripts/bump_sources.py from {args.odb}", "[power]"]
+    lines = [f"# written by scripts/bump_sources.py from {args.odb}, {args.pad:g} um pads", "[power]"]
     sites = bumps(block)
     for net in sorted(supplies, key=lambda net: net.getName()):
-        points = sources(block, net, LAYER, sites)
+        points = sources(block, net, LAYER, sites, args.pad)
         lines.append(f"sources.{net.getName()} = [")
         lines += [f'  ["{LAYER}", {x}, {y}],' for x, y in points]
         lines.append("]")

@@ -4,7 +4,7 @@ CHECKS_ODB    ?= $(BUILD_DIR)/placed.odb
 CHECKS_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 OPENROAD_TCL  := openroad -no_init -exit -threads 1
 
-.PHONY: four-state four-state-fault scan-shift scan-shift-fault vt-mix vt-mix-fault
+.PHONY: four-state four-state-fault scan-shift scan-shift-fault vt-mix vt-mix-fault latency-fault
 
 four-state:
 	scripts/four_state.sh . $(CHECKS_DIR)/four_state
@@ -57,3 +57,65 @@ vt-mix-fault:
 	else \
 	  echo "vt mix fault: FAIL, the check failed for another reason"; exit 1; \
 	fi
+
+# The testbench is built with the jet-list read to tag word bound one cycle short, so the first tag word
+# must trip the assertion. The kit's SRAM model ORs a write into the old word, and the copy here writes
+# the whole word as the macro does.
+LATENCY_FAULT_DIR := $(CHECKS_DIR)/latency_fault
+
+latency-fault:
+	rm -rf $(LATENCY_FAULT_DIR)
+	mkdir -p $(LATENCY_FAULT_DIR)
+	sed -e '/^ *specify/,/^ *endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v > $(LATENCY_FAULT_DIR)/fakeram7_256x32.v
+	grep -q 'mem\[addr_in\] <= (wd_in);' $(LATENCY_FAULT_DIR)/fakeram7_256x32.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  -DDJT_TAG_LATENCY=6 --top-module djt_tb --Mdir $(LATENCY_FAULT_DIR)/obj -o bench \
+	  tests/cases/kit_cells.v $(LATENCY_FAULT_DIR)/fakeram7_256x32.v macros/fakeregfile_64x64.v \
+	  $(RTL_FILES) tb/djt_tb.sv > $(LATENCY_FAULT_DIR)/build.log 2>&1
+	@if $(LATENCY_FAULT_DIR)/obj/bench +test=workload +period_ns=0.889 > $(LATENCY_FAULT_DIR)/simulation.log 2>&1; then \
+	  echo "latency fault: FAIL, the testbench passed with the bound at 6 cycles"; exit 1; \
+	elif grep -q "jet-list read to tag word took 7 cycles, bound 6" $(LATENCY_FAULT_DIR)/simulation.log; then \
+	  grep -m 1 "jet-list read to tag word" $(LATENCY_FAULT_DIR)/simulation.log; \
+	  echo "latency fault: PASS, the testbench failed on the bound as it should"; \
+	else \
+	  tail -5 $(LATENCY_FAULT_DIR)/simulation.log; \
+	  echo "latency fault: FAIL, the testbench failed for another reason"; exit 1; \
+	fi
+
+# hand-off views read back against the files that sign-off judged
+SIGNOFF_CONFIG     ?= signoff/djt.toml
+VIEWS_TOLERANCE_PS := 2
+VIEWS_FAULT_DIR     = $(CHECKS_DIR)/views_fault
+
+.PHONY: check-views check-views-fault
+
+check-views: $(BUILD_DIR)/views/djt.lef
+	@CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) scripts/check_views.sh $(SIGNOFF_CONFIG) $(BUILD_DIR)/views $(CHECKS_DIR)/views
+
+# A copy of the LEF with its first west pin moved to the east edge, a copy of the signed-off GDS without the label of
+# the first pin in the pin order, and the FF model read in place of the SS one. The check must fail on each of them.
+check-views-fault: $(BUILD_DIR)/views/djt.lef
+	rm -rf $(VIEWS_FAULT_DIR)
+	mkdir -p $(VIEWS_FAULT_DIR)
+	klayout -zz -r scripts/check_views_fault.py -rd views=$(BUILD_DIR)/views -rd out=$(VIEWS_FAULT_DIR) \
+	  -rd gds=$$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["gds"])' \
+	  $(SIGNOFF_CONFIG)) | tee $(VIEWS_FAULT_DIR)/faults.txt
+	@moved=$$(sed -n 's/^check views fault: moved \(.*\) to the east edge$$/\1/p' $(VIEWS_FAULT_DIR)/faults.txt); \
+	dropped=$$(sed -n 's/^check views fault: dropped [1-9][0-9]* labels of \(.*\)$$/\1/p' $(VIEWS_FAULT_DIR)/faults.txt); \
+	if [ -z "$$moved" ] || [ -z "$$dropped" ]; then \
+	  echo "check views fault: FAIL, the bad copies were not made"; exit 1; fi; \
+	if CHECK_LEF=$(VIEWS_FAULT_DIR)/djt.lef CHECK_GDS=$(VIEWS_FAULT_DIR)/djt.gds \
+	  CHECK_LIB_$(word 1,$(VIEW_CORNERS))=$(BUILD_DIR)/views/djt_$(word 2,$(VIEW_CORNERS)).lib \
+	  CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) scripts/check_views.sh $(SIGNOFF_CONFIG) $(BUILD_DIR)/views \
+	  $(VIEWS_FAULT_DIR)/check > $(VIEWS_FAULT_DIR)/check.log 2>&1; then \
+	  echo "check views fault: FAIL, the check passed the bad views"; exit 1; fi; \
+	grep '^check views: FAIL' $(VIEWS_FAULT_DIR)/check.log | head -8; \
+	missed=0; \
+	grep -qF "check views: FAIL, $$moved is on the east edge, the plan puts it west" $(VIEWS_FAULT_DIR)/check.log \
+	  || { echo "check views fault: FAIL, the moved pin $$moved was not named"; missed=1; }; \
+	grep -qF "check views: FAIL, $$dropped has no label in the GDS" $(VIEWS_FAULT_DIR)/check.log \
+	  || { echo "check views fault: FAIL, the missing label of $$dropped was not named"; missed=1; }; \
+	grep -qE "^check views: FAIL, $(word 1,$(VIEW_CORNERS)) .* over $(VIEWS_TOLERANCE_PS) ps$$" $(VIEWS_FAULT_DIR)/check.log \
+	  || { echo "check views fault: FAIL, the $(word 2,$(VIEW_CORNERS)) model passed as the $(word 1,$(VIEW_CORNERS)) one"; missed=1; }; \
+	[ $$missed = 0 ] && echo "check views fault: PASS, the check failed on each bad view as it should"
