@@ -5,7 +5,10 @@ Currant-DJT design review
 The plan was reviewed against the requirements before design work began. Each
 finding was shown with a concrete failing case, and the Currant-DJT plan was
 fixed as given in the table. R1 to R14 come from that review, and S1 and S2
-from a second review of the revised plan. The last column names the testbench
+from a second review of the revised plan. T1 to T8 come from a third review,
+of the pass-through band and the power grid that replaced the first floorplan
+after run signoff-first-pass. Its reviewer recomputed the band, the pin pitch
+and the grid's drop with a resistor model of the straps. The last column names the testbench
 run (``+test=NAME``), the check or the flow run (as named in the table of runs)
 that shows the fix, and whether it has passed.
 
@@ -163,6 +166,71 @@ that shows the fix, and whether it has passed.
        clock slew script in ``make signoff`` read 114.1 ps at SS on the routed
        layout, 28 of 9,220 pins over, all under one gate of the east stage
        column. Open, listed in ``signoff/pending``.
+   * - T1
+     - With each rail's bumps on a 50 µm grid placed 25 µm from the jet-list
+       regfiles, the M8 and M9 mesh alone drops 13.3 mV there, and M6 adds
+       1.4 mV, over the 14 mV limit.
+     - serious
+     - The drop is stated for the bump map of ``signoff/djt_bumps.toml``, and
+       the plan requires a pad of each rail within 35 µm of the regfiles. Any
+       other map must be analysed again.
+     - signoff-band, ir check, with this map.
+   * - T2
+     - "Every 50 µm on each rail in a checkerboard" admits several bump counts
+       and no offset, and a pad needs a layer above M9 that the block does not
+       own, so the chip team cannot hold the block to it.
+     - serious
+     - The integration notes list each pad centre by rail from the block's
+       origin, the pad size and its landing on the M9 straps.
+     - Integration notes, supply section.
+   * - T3
+     - With 990 hold cells inside the stage 1 column, its pin accesses rise to
+       6.5 per µm², above the 4.9 of the corridor that failed to route.
+     - serious
+     - Not changed. The hold cells' pins connect on M1 to M3 beside their
+       flip-flop, and the corridor failed on M4 and M6. The column is judged by
+       the global router's congestion and the detailed router's markers in it.
+     - band-48: no congested gcell at global route. Detailed routing in
+       band-48 and signoff-band.
+   * - T4
+     - The plan says the early input registers need no hold cells, while the
+       band plans 990 of them on ``pf_in``. A stage 1 register clocked 44 ps
+       late needs about 52 ps of delay at FF.
+     - moderate
+     - Port registers now states that the stage 1 registers, hung in groups of
+       64 from their clock gates, stay near the mean and take hold cells in
+       their column; only the link ingress registers stand early.
+     - band-48 clock-tree report (``pf_in_*`` within −11.5 and +9.7 ps of the
+       mean at SS); hold buffers in signoff-band.
+   * - T5
+     - Pins every 95 nm, alternately on M4 and M6, are 2.97 M6 tracks apart,
+       and some M6 pins meet the rows of the M6 supply straps.
+     - moderate
+     - Each pin is rounded to the nearest track of its layer, which keeps the
+       pins on distinct tracks. The straps end at the core's edge, so an M6 pin
+       in a strap's row is joined in the 1.08 µm margin. Not changed to skip
+       strap rows.
+     - Detailed routing markers at the west and east edges, signoff-band.
+   * - T6
+     - M7 straps at a 5.4 µm pitch take 24% of the M7 tracks over the crossbar,
+       and no budget counts it.
+     - low
+     - Stated in the plan. M7 carried 3.8 mm of signal wire in
+       signoff-first-pass, under 1% of its capacity.
+     - signoff-band routing.
+   * - T7
+     - The band's depth rests on a macro halo that the plan did not state, and
+       the band covers 51% of the core's height, not its south half.
+     - low
+     - The plan states the 2 µm halo, the rounding to rows and the 51%.
+     - ``make check-floorplan`` (keep-outs, corridor depth 45 to 50 µm).
+   * - T8
+     - The macro grid's 0.12 µm M5 straps over a regfile drop 1.3 mV, over the
+       1 mV budgeted for M5 and below, and the new mesh has about four straps
+       of each rail where the old had one, not three.
+     - low
+     - The budget gives M5 and below 2 mV, and the wording is corrected.
+     - signoff-band, ir check.
 
 The testbench has ten runs of the twelve that sign-off allows: workload,
 backpressure with seeds 1 and 2, regport, hold, reset_traffic, reset_transfer,

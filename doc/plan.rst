@@ -645,10 +645,12 @@ Port registers
 A register on a port path must be clocked within 44 ps (5% of the core
 clock period) of the mean clock arrival at both corners. The ingress
 flip-flops in the north, the tag flip-flops in the south and both pass-through
-stages hang from balanced branches. The input port registers are placed on
-the early side of that window, which gives their hold check against a zero
-minimum input delay its margin without a chain of hold buffers on each of the
-846 data inputs on ``clk``.
+stages hang from balanced branches. The ingress registers of the track and
+jet links are placed on the early side of that window, which gives their hold
+check against a zero minimum input delay its margin without hold cells. The
+stage 1 registers hang in groups of 64 from their eight clock gates and stay
+near the mean, so their inputs take hold cells, which stand inside the stage 1
+column.
 
 Clock slew
 ----------
@@ -870,9 +872,8 @@ crosses from west to east along a separate band.
 * South of centre. The gather ports, reduction, cut network and tag FIFO lie
   over the tag pins, and the register port and configuration registers at the
   south-west.
-* South band. The pass-through crosses the south half of the block, between
-  the core's south edge and the lane SRAMs, where logic stands at reduced
-  density.
+* South band. The pass-through crosses the block in a band between the core's
+  south edge and the lane SRAMs, where logic stands at reduced density.
 
 The SRAMs are 42 µm tall, 44% of the core's height, and their pins are M4 stubs
 on one long edge. They therefore stand upright (R0 or MY, never rotated), and
@@ -890,8 +891,9 @@ Pass-through band
 -----------------
 
 The 513 bus wires cross the block on M4 and M6 in a band along the south edge.
-The band reaches from the core's south edge up to 2 µm below the halo of the
-lane SRAMs, which leaves it 48.6 µm deep (180 rows). Stage 1 is a column beside
+The band reaches from the core's south edge up to 2 µm below the 2 µm halo of
+the lane SRAMs, rounded down to a row, which leaves it 48.6 µm deep (180 rows,
+51% of the core's height). Stage 1 is a column beside
 the west edge and stage 2 a column beside the east edge, each as tall as the
 band. Only the columns exclude other cells. Between them, a soft placement
 blockage holds logic to at most 70% density.
@@ -917,6 +919,9 @@ below counts what the column itself needs.
    * - Pin accesses in the column (D, Q and SI of 513 flip-flops)
      - 4.9 per µm²
      - 2.8 per µm²
+   * - The same with the hold cells' pins
+     - 4.9 per µm², the hold cells standing outside
+     - 6.5 per µm²
    * - M4 and M6 tracks across the band, less the M6 straps
      - 860
      - 1,670
@@ -927,6 +932,11 @@ below counts what the column itself needs.
      - 49 nm, on every track
      - 95 nm, alternately M4 and M6
 
+The hold cells' pins connect on M1 to M3 beside their own flip-flop, while the
+corridor failed on M4 and M6. The column is therefore judged by the global
+router's congestion and the detailed router's markers inside it, not by its
+pin density alone.
+
 Each bus bit enters at the same height on the west edge as it leaves on the
 east edge, so its wire runs straight. The pins are placed by the floorplan
 script, evenly over the band, in bit order from the south. The buffers and
@@ -934,7 +944,10 @@ hold cells that the flow adds between a bus pin and its stage flip-flop join
 that stage's column, so no input wire leaves the column before its
 flip-flop. The column's own clock tree stays inside it. The bus may use M4 and
 M6 only for its long runs, since M5 and M7 run north-south and carry the
-crossbar and the supply straps.
+crossbar and the supply straps. The pins are rounded to the nearest track of
+their layer, which keeps them on distinct tracks, and an M6 pin that meets a
+supply strap's row is joined to its wire in the 1.08 µm margin outside the
+core, where no strap runs.
 
 A deeper corridor with the old pin spacing was tried in run
 place-corridor-32, and lost 400 ps on the lane 1 beam-spot products. The band
@@ -964,11 +977,11 @@ Pins
    * - west
      - ``pf_in_valid``, ``pf_in_data``, within the band
      - 513
-     - 29% of 1,771 M4 and M6 tracks
+     - 29% of the 1,771 M4 and M6 tracks at the edge
    * - east
      - ``pf_out_valid``, ``pf_out_data``, within the band
      - 513
-     - 29% of 1,771 M4 and M6 tracks
+     - 29% of the 1,771 M4 and M6 tracks at the edge
 
 Power grid
 ----------
@@ -1056,9 +1069,17 @@ the drop lies.
      -
 
 The grid above therefore shortens the M9 and M8 segments from 25 µm to 6 µm,
-puts three straps of each rail on M8 and M9 where there was one, doubles the
-M7 straps, and feeds each bump over its pad. Its budget is 8 mV in the M8 and
-M9 mesh, 3 mV in M6 and M7 and 1 mV below, against the 14 mV limit.
+puts about four straps of each rail on M8 and M9 where there was one, doubles
+the M7 straps, and feeds each bump over its pad. Its budget is 8 mV in the M8
+and M9 mesh, 3 mV in M6 and M7 and 2 mV in M5 and below, against the 14 mV
+limit. The doubled M7 straps take 24% of the M7 tracks, against 12% before.
+M7 carried 3.8 mm of signal wire in run signoff-first-pass, under 1% of its
+capacity, so the loss costs the routing nothing.
+
+The drop depends on where the chip's bumps fall on the block. The figure
+holds for the bump map of ``signoff/djt_bumps.toml``, whose pad centres the
+integration notes list, with a pad of each rail within 35 µm of the jet-list
+regfiles. Another map must be checked again.
 
 
 Budgets

@@ -675,6 +675,17 @@ proc balance_port_registers {round} {
   foreach group $::env(PORT_REGISTER_PORTS) {
     set port_registers [dict merge $port_registers [port_registers $group]]
   }
+
+  # The beam spot registers are ungated, and the ungated tree arrives late. Their products in both lanes are
+  # captured on the lanes' gated stage clocks, which arrive early, so they are held to the early side as the
+  # input port registers are.
+  foreach name [dict keys $::registers] {
+    foreach pattern $::env(EARLY_REGISTERS) {
+      if {[string match $pattern $name]} {
+        dict set port_registers $name input
+      }
+    }
+  }
   set moves {}
   set gate_need {}
   set early {}
