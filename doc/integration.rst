@@ -411,16 +411,36 @@ SS on 7 paths from ``scan_in`` in the first pass (``signoff/pending``).
 Power
 =====
 
-The supply pins are the M9 straps, ``VDD`` and ``VSS``. In the first pass there
-were 8 straps of each rail, 1.6 µm wide at a 25 µm pitch. The release run has
-the grid given under Power grid in the plan, so the chip must take the strap
-positions from the release run's abstract.
+The supply pins are the M9 straps, ``VDD`` and ``VSS``, 1.8 µm wide, with
+the rails alternating every 3 µm (the grid given under Power grid in the
+plan). The chip takes the strap positions from the abstract.
 
 The static drop is signed off at 2% (14 mV) on each rail with the block fed at
-the bumps assumed under IR drop in the plan, every 50 µm on each rail. The
-chip's bump map must feed at least those points. Any drop in the chip's grid
-above them is not included. The analysis adds 1.5 mW for each 256x32 SRAM and
-2.0 mW for each 64x64 regfile.
+15 assumed bumps, listed below, in a checkerboard centred on the block with
+each rail's bumps 50 µm apart on the diagonal. Each bump is taken as a 16 µm
+square pad, centred on its point, that lands on every M9 strap of its rail
+beneath it. The pads and their vias down to M9 belong to the chip, above the
+block's own layers. The chip's bump map must feed at least these pads, and
+with another map the drop must be analysed again, because the figure depends
+on where the pads fall: a ``VSS`` pad stands 2 µm from the centre of the
+jet-list regfiles, the block's largest load, and the nearest ``VDD`` pad 33 µm
+from it. Any drop in the chip's grid above the pads is not included. The
+analysis adds 1.5 mW for each 256x32 SRAM and 2.0 mW for each 64x64 regfile to
+the macros' own Liberty power. ``make bumps`` writes the feed points from the
+power grid into ``signoff/djt_bumps.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rail
+     - Pad centres (x, y) in µm from the block's south-west corner
+   * - ``VDD``
+     - (26.22, 48.47), (61.57, 13.11), (61.57, 83.82), (96.93, 48.47),
+       (132.29, 13.11), (132.29, 83.82), (167.64, 48.47)
+   * - ``VSS``
+     - (26.22, 13.11), (26.22, 83.82), (61.57, 48.47), (96.93, 13.11),
+       (96.93, 83.82), (132.29, 48.47), (167.64, 13.11), (167.64, 83.82)
 
 .. list-table::
    :header-rows: 1

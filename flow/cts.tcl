@@ -662,12 +662,23 @@ proc clock_arrival_of {inst} {
   return [get_property [get_pins [pin_name [clock_iterm $inst]]] arrival_max_rise]
 }
 
+# The mean of the derated arrivals that the balance compares, over the registers that sign-off averages. Against
+# the plain mean, the derated arrivals would read about 5% late.
+proc derated_mean {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set total 0.0
+  foreach pin [dict keys $pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [dict size $pins]}]
+}
+
 proc balance_port_registers {round} {
   set block [ord::get_db_block]
   detailed_placement
   estimate_parasitics -placement
   sta::find_timing
-  set mean [mean_clock_arrival clk ss]
+  set mean [derated_mean clk]
   set window $::env(PORT_REGISTER_WINDOW_PS)
   set guard $::env(PORT_REGISTER_GUARD_PS)
   set floor [expr {$mean - $window + $guard}]
@@ -786,10 +797,13 @@ proc balance_port_registers {round} {
 # The slew repair adds repeaters and moves arrivals, so it comes ahead of the balance.
 repair_clock_slew final $::env(CLOCK_BUILD_SLEW_PS)
 
-# The moves overshoot at times, so the last round only delays.
+# The moves overshoot at times, so the last round only delays. The moves also load the nets they join, so the
+# slew is repaired once more, and a last round delays the registers that the repair has made early.
 for {set round 1} {$round <= $::env(PORT_REGISTER_MOVE_ROUNDS) + 1} {incr round} {
   balance_port_registers $round
 }
+repair_clock_slew balanced $::env(CLOCK_BUILD_SLEW_PS)
+balance_port_registers [expr {$::env(PORT_REGISTER_MOVE_ROUNDS) + 2}]
 detailed_placement
 
 # port budgets follow the tree from here on
