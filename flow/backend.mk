@@ -48,9 +48,9 @@ ROUTE_SETTINGS          := ROUTE_SIGNAL_LAYERS ROUTE_ITERATIONS
 
 # engineering change on the routed layout
 ECO_SLEW_MARGIN_PS      := 5
-ECO_ROUTE_ITERATIONS    := 4
+ECO_PATHS               := 500
 
-ECO_SETTINGS            := ECO_SLEW_MARGIN_PS ECO_ROUTE_ITERATIONS
+ECO_SETTINGS            := ECO_SLEW_MARGIN_PS ECO_PATHS
 
 # finishing and views
 FILL_CELLS              := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
@@ -100,7 +100,7 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.sha256
 	$(call run_stage,route,$(call MEASURED,route) $(OPENROAD) -log $(BUILD_DIR)/route.log flow/route.tcl)
 
 $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/routed.odb $(SDC_FILES) flow/common.tcl flow/eco.tcl FORCE
-	$(call stamp,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINISH_SETTINGS))
+	$(call stamp,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS) $(FINISH_SETTINGS))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
 	$(call run_stage,eco,$(call MEASURED,eco) $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl)

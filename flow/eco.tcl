@@ -4,107 +4,83 @@ read_db $::env(BUILD_DIR)/routed.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_max_transition $::env(CLOCK_SLEW_PS) -clock_path [all_clocks]
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # extracted parasitics of the routed layout, as the finishing stage reads them
 define_process_corner -ext_model_index 0 X
-proc extract {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(BUILD_DIR)/eco_$label.spef
-  write_spef $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
-}
-extract routed
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/eco.spef
+read_spef -corner ss $::env(BUILD_DIR)/eco.spef
+read_spef -corner ff $::env(BUILD_DIR)/eco.spef
 report_slack eco routed
 
-# Every cell stays where it is but for the cells that the ECO adds or resizes.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
-global_route -start_incremental
-
-# clock slew, with a margin kept for this stage's own rerouting
-puts "eco: [upsize_clock_tree eco [expr {$::env(CLOCK_SLEW_PS) - $::env(ECO_SLEW_MARGIN_PS)}]] clock-tree cells upsized"
-
-# data paths, with hold in both modes
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
-repair_hold
-puts "eco: [join_stage_columns] buffers joined the stage columns"
-
-# only the new and resized cells move
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
+# The patch swaps cells for their SLVT twins alone. A twin has the same footprint and pins, so every routed wire
+# stands, and the extracted parasitics stay valid.
+proc slvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} twin]} {
+    return NULL
   }
+  return [[ord::get_db] findMaster $twin]
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "eco: [llength $changed] cells added or changed"
 
-# The wires of every net that touches a changed cell are removed and routed again.
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $rerouted] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $rerouted] nets to route again"
-
-global_route -end_incremental -allow_congestion
-
-# The patched layout replaces the routed one only where its router leaves no more violations than the first
-# detailed route did.
-proc route_violations {report} {
-  if {![file exists $report]} {
+proc swap_to_slvt {inst} {
+  set twin [slvt_twin $inst]
+  if {$twin eq "NULL"} {
     return 0
   }
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-  return $count
+  $inst swapMaster $twin
+  return 1
 }
-if {![llength $changed]} {
-  puts "eco: nothing to change, the routed layout stands"
-  file copy -force $::env(BUILD_DIR)/routed.odb $::env(BUILD_DIR)/eco.odb
-  exit
+
+# clock slew, with the margin that the build left for routing spent
+set limit [expr {$::env(CLOCK_SLEW_PS) - $::env(ECO_SLEW_MARGIN_PS)}]
+sta::find_timing
+set clock_swaps 0
+foreach driver [clock_tree_drivers] {
+  lassign $driver inst output
+  set worst 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$worst > $limit && [swap_to_slvt $inst]} {
+    puts [format "eco: %s drives clock pins at %.1f ps, now %s" [$inst getName] $worst [[$inst getMaster] getName]]
+    incr clock_swaps
+  }
 }
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS)
-detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-set before_violations [route_violations $::env(BUILD_DIR)/route_drc.rpt]
-set after_violations [route_violations $::env(BUILD_DIR)/eco_drc.rpt]
-puts "eco: detailed route, $after_violations violations against $before_violations before the patch"
-if {$after_violations > $before_violations} {
-  puts "eco: the patch is dropped, the routed layout stands"
-  file copy -force $::env(BUILD_DIR)/routed.odb $::env(BUILD_DIR)/eco.odb
-  exit
+puts "eco: $clock_swaps clock-tree cells swapped to SLVT"
+
+# setup at SS: the cells of each failing path, worst path first
+set data_swaps 0
+foreach pass {1 2 3 4 5 6} {
+  set paths [find_timing_paths -path_delay max -scenes ss -group_path_count $::env(ECO_PATHS) -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  if {![llength $paths]} {
+    break
+  }
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        incr count [swap_to_slvt $inst]
+      }
+    }
+  }
+  incr data_swaps $count
+  puts "eco: pass $pass, [llength $paths] failing endpoints, $count cells swapped to SLVT"
+  if {!$count} {
+    break
+  }
 }
-extract patched
+puts "eco: $data_swaps cells on failing paths swapped to SLVT"
 report_slack eco patched
+
 write_db $::env(BUILD_DIR)/eco.odb
