@@ -652,13 +652,21 @@ stage 1 registers hang in groups of 64 from their eight clock gates and stay
 near the mean, so their inputs take hold cells, which stand inside the stage 1
 column.
 
+The beam spot registers in ``u_cfg`` are not port registers, but they are held
+to the early side in the same way. They hang on the ungated register tree,
+which arrives late, and both lanes capture their products on gated stage
+clocks, which arrive early (run band-48 read 170 ps between them).
+
 Clock slew
 ----------
 
 The slew on the clock trees must be at most 60 ps at every pin of the tree
 (buffers, clock gates, any muxes and register and macro clock pins), in both
-modes and at both corners. The trees are built to meet it at SS, where slews
-are largest. The store alone puts 2D clock gates on the ``clk`` tree (144 at
+modes and at both corners. The trees are built to 48 ps at SS, where slews
+are largest, which leaves 12 ps for routing. After the global route, each
+clock buffer or gate whose load pins read over 52 ps with global-route
+parasitics steps up a size, and after the detailed route the ECO stage swaps
+any driver still over 55 ps with extracted parasitics for its SLVT twin. The store alone puts 2D clock gates on the ``clk`` tree (144 at
 D = 72), so the gates' inputs and outputs are checked along with the leaves.
 The SDC sets the limit on clock paths, and a script of the project reads the
 slew at each such pin on the final layout at each corner and mode and fails
@@ -1121,6 +1129,15 @@ and OCV. Input hold is checked against a minimum delay of zero.
 In shift mode all ports are held to 4 ns, as the register port is. In func mode
 the scan ports have no budget, because ``scan_en`` is held at 0 by case
 analysis and gates them.
+
+Every port that switches, all but ``clk`` and ``cfg_clk``, meets a BUFx2 at
+its pin, placed by the flow after global placement. Hold is repaired in func
+mode and then once more with the scan inputs freed from their case analysis
+and given their shift-mode budget, so that both modes are repaired. Setup and
+hold are repaired on global-route parasitics, and the last setup misses at SS
+on the routed layout are removed by the ECO stage, which swaps the cells of
+each failing path for their SLVT twins. A twin has the same footprint and
+pins, so no wire is routed again.
 
 Scripts of the project measure the targets that the sign-off command does
 not:

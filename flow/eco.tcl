@@ -53,6 +53,92 @@ foreach driver [clock_tree_drivers] {
 }
 puts "eco: $clock_swaps clock-tree cells swapped to SLVT"
 
+# port registers
+# A port register that extraction puts within 4 ps of the window's edge moves by its leaf clock buffer: a late one's
+# buffer is swapped for its SLVT twin, an early one's for its RVT twin. The window and the mean are sign-off's.
+# registers reached from the ports through buffers and inverters alone
+proc port_register_names {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set matched 0
+    foreach pattern $::env(PORT_REGISTER_PORTS) {
+      set matched [expr {$matched || [string match $pattern [$bterm getName]]}]
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+          foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
+              lappend nets [$other getNet]
+            }
+          }
+        } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          dict set names [$inst getName] 1
+        }
+      }
+    }
+  }
+  return $names
+}
+
+proc twin {inst flavour} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LRS]+$} $name "_ASAP7_75t_$flavour" other] || $other eq $name} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $other]
+}
+
+set port_limit [expr {($::env(PORT_REGISTER_WINDOW_PS) - 4) * 1e-12}]
+set registers [port_register_names]
+lassign [::clock_arrival::measure clk] name pins means
+set leaves {}
+dict for {pin corners} $pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![dict exists $registers [$inst getName]]} {
+    continue
+  }
+  dict for {corner latency} $corners {
+    set offset [expr {$latency - [dict get $means $corner]}]
+    if {abs($offset) <= $port_limit} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set leaves [[$other getInst] getName] [expr {$offset > 0 ? "SL" : "R"}]
+        }
+      }
+    }
+  }
+}
+set port_swaps 0
+dict for {leaf flavour} $leaves {
+  set inst [$block findInst $leaf]
+  set other [twin $inst $flavour]
+  if {$other ne "NULL"} {
+    puts "eco: port register leaf $leaf, now [$other getName]"
+    $inst swapMaster $other
+    incr port_swaps
+  }
+}
+puts "eco: $port_swaps leaf clock buffers of port registers swapped"
+
 # setup at SS: the cells of each failing path, worst path first
 set data_swaps 0
 foreach pass {1 2 3 4 5 6} {

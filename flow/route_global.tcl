@@ -54,7 +54,14 @@ if {$overflow > $::env(OVERFLOW_LIMIT) || $setup < $::env(SETUP_LIMIT_PS)} {
 
 # repair on the global route, the clock trees first, with a margin for detailed routing
 puts "route: [upsize_clock_tree route [expr {$::env(CLOCK_SLEW_PS) - $::env(ROUTE_SLEW_MARGIN_PS)}]] clock-tree cells upsized"
+
+# The SDC holds scan_en by case analysis, which hides its tree from the electrical repair. At placement the repair
+# missed it behind the new port buffer (6,715 pins on one BUFx2 in run band-48), so the case analysis is lifted
+# here too, and the limits are read once in full before the repair.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+tee -quiet -append -file $report {report_check_types -max_slew -max_capacitance -violators}
 repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS)
 repair_hold
 puts "route: [join_stage_columns] buffers joined the stage columns"
