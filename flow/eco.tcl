@@ -6,12 +6,21 @@ read_constraints $::env(SDC_FILE)
 set_max_transition $::env(CLOCK_SLEW_PS) -clock_path [all_clocks]
 set block [ord::get_db_block]
 
-# extracted parasitics of the routed layout, as the finishing stage reads them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco.spef
-read_spef -corner ss $::env(BUILD_DIR)/eco.spef
-read_spef -corner ff $::env(BUILD_DIR)/eco.spef
+# extracted parasitics of the routed layout
+# Extraction drops the router's patches from the database it runs on, so it runs in a session of its own, and
+# this one keeps the routed database whole.
+set spef $::env(BUILD_DIR)/eco.spef
+set script $::env(BUILD_DIR)/eco_extract.tcl
+set channel [open $script w]
+puts $channel "read_db $::env(BUILD_DIR)/routed.odb"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $channel "write_spef $spef"
+close $channel
+file delete -force $spef
+exec openroad -no_init -exit -threads $::env(THREADS) $script >@ stdout 2>@ stderr
+read_spef -corner ss $spef
+read_spef -corner ff $spef
 report_slack eco routed
 
 # The patch swaps cells for their SLVT twins alone. A twin has the same footprint and pins, so every routed wire
