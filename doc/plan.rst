@@ -1084,6 +1084,11 @@ limit. The doubled M7 straps take 24% of the M7 tracks, against 12% before.
 M7 carried 3.8 mm of signal wire in run signoff-first-pass, under 1% of its
 capacity, so the loss costs the routing nothing.
 
+Run band-48 read 1.68% (11.8 mV) on VDD and 1.02% (7.2 mV) on VSS with this
+grid, both at the jet-list regfiles. Its largest segments were then M6 beside
+the regfiles (2.0 mV), M5 over them (1.9 mV), M9 (1.6 mV), M7 (1.3 mV) and M8
+(1.3 mV).
+
 The drop depends on where the chip's bumps fall on the block. The figure
 holds for the bump map of ``signoff/djt_bumps.toml``, whose pad centres the
 integration notes list, with a pad of each rail within 35 µm of the jet-list

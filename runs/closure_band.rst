@@ -86,3 +86,43 @@ its moves, and ends with a round that only delays.
      - −43.8 ps
      - −84.6 ps
      - beam spot skew, fixed after the run
+
+Routing, ECO and a partial sign-off
+===================================
+
+Band-48's detailed route ended clean, against 1,547 markers in
+signoff-first-pass:
+
+.. code-block:: text
+
+   Completing 100% with 12543 violations.      (iteration 0; 17,027 before)
+   Completing 100% with 2106 violations.       (iteration 1; 4,438 before)
+   route: detailed route, 0 violations
+
+The first ECO script resized and buffered cells and then routed the changed
+nets again. Tried on the routed layout of signoff-first-pass, its detailed
+route began with 2.3 million violations in its first iteration and was
+stopped. The ECO stage now only swaps cells for their SLVT twins, which have
+the same footprint and pins, so no wire changes. On band-48 it swapped 569
+cells on failing setup paths and took setup at SS from −66.1 to −26.4 ps
+(13 endpoints, all lane 1 beam-spot products, whose fix came after this run).
+
+``signoff run --only`` on band-48 (placement, grid, parasitics, slack, clocks,
+electrical, routing, drc, lvs, power, ir) found two faults of the flow itself:
+
+* Routing, DRC and LVS failed with 15,469 M2 minimum-area markers and
+  thousands of corner-spacing markers, although the router had left none.
+  The ECO had written its database after ``extract_parasitics``, which drops
+  the router's patches. The ECO now extracts in a session of its own. Run
+  again on the same routed layout, routing, drc and lvs passed.
+* Electrical failed on 6,747 scan-enable pins at 250 ns of slew: the port
+  buffer that the placement stage put on ``scan_en`` drove every scan-enable
+  pin, and the repair at placement did not see the net behind it. The global
+  route stage now repairs the scan-enable tree with the case analysis lifted.
+
+The same partial run passed ir, with VDD at 1.68% (11.8 mV) and VSS at 1.02%
+(7.2 mV) at the jet-list regfiles, against 6.18% and 9.41% in
+signoff-first-pass, and power (47.8 mW), grid, placement and parasitics, and hold in both modes at every
+corner. Clocks failed on port skew at SS (63.2 ps, registers early), which the
+balance fix above addresses. ``scripts/check_clock_slew.tcl`` read 51.8 ps at
+SS in func mode on the final layout, 0 of 9,310 clock-tree pins over 60 ps.

@@ -141,6 +141,51 @@ macros, and area is their area in µm².
      - 322
      - 1,547
      - 7,702
+   * - band-48
+     - placed, first try (no column blockage)
+     - 48,547
+     - −289.1
+     - −2,909.7
+     - −11.8
+     - 0
+     -
+     - 6,621
+   * - band-48
+     - placed
+     - 48,491
+     - −3.3
+     - −9.2
+     - −11.7
+     - 0
+     -
+     - 6,612
+   * - band-48
+     - clock trees
+     -
+     - −37.3
+     - −563.8
+     - 6.4
+     -
+     -
+     - 7,565
+   * - band-48
+     - global route, repaired
+     -
+     - −84.6
+     - −1,583.0
+     - 3.4
+     - 0
+     -
+     -
+   * - band-48
+     - routed, ECO, partial sign-off
+     - 55,910
+     - −26.4
+     - −177.6
+     - 2.6
+     - 0
+     - 0
+     - 7,676
 
 The records:
 
@@ -157,6 +202,7 @@ The records:
 * `Corridor depth and beam spot copy <closure_trials.rst>`_
   (place-corridor-32, lane-beam-copy)
 * `First full sign-off run <signoff_first_pass.rst>`_ (signoff-first-pass)
+* `Pass-through band, upper grid and closure <closure_band.rst>`_ (band-48)
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in
 run signoff-first-pass, against which later runs are compared.
