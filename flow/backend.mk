@@ -48,9 +48,10 @@ ROUTE_SETTINGS          := ROUTE_SIGNAL_LAYERS ROUTE_ITERATIONS
 
 # engineering change on the routed layout
 ECO_SLEW_MARGIN_PS      := 5
+ECO_DATA_SLEW_PS        := 310
 ECO_PATHS               := 500
 
-ECO_SETTINGS            := ECO_SLEW_MARGIN_PS ECO_PATHS
+ECO_SETTINGS            := ECO_SLEW_MARGIN_PS ECO_DATA_SLEW_PS ECO_PATHS
 
 # finishing and views
 FILL_CELLS              := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

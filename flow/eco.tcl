@@ -148,6 +148,44 @@ dict for {leaf flavour} $leaves {
 }
 puts "eco: $port_swaps leaf clock buffers of port registers swapped"
 
+# data slew
+# A net whose load pins read over the margin under the kit's slew limit gets its driver's SLVT twin.
+proc slow_nets {limit} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set driver NULL
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+      }
+    }
+    if {$driver ne "NULL" && $worst > $limit} {
+      lappend found [list $driver $worst]
+    }
+  }
+  return $found
+}
+
+set slew_swaps 0
+foreach entry [slow_nets $::env(ECO_DATA_SLEW_PS)] {
+  lassign $entry driver worst
+  if {[swap_to_slvt $driver]} {
+    puts [format "eco: %s drives pins at %.1f ps, now %s" [$driver getName] $worst [[$driver getMaster] getName]]
+    incr slew_swaps
+  }
+}
+puts "eco: $slew_swaps drivers of slow nets swapped to SLVT"
+foreach entry [slow_nets $::env(ECO_DATA_SLEW_PS)] {
+  lassign $entry driver worst
+  puts [format "eco: %s still drives pins at %.1f ps" [$driver getName] $worst]
+}
+
 # setup at SS: the cells of each failing path, worst path first
 set data_swaps 0
 foreach pass {1 2 3 4 5 6} {

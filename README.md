@@ -66,32 +66,55 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/djt.toml --only lock,design,bench,mutants,coverage`,
-the four-state reset simulation (`make four-state`), the flow through
-placement (`make ci-place`), `signoff run --early` on the placed database, the
+the four-state reset simulation (`make four-state`), the latency assertion's
+fault test (`make latency-fault`), the flow through placement
+(`make ci-place`), `signoff run --early` on the placed database, the
 floorplan and scan check (`make check-floorplan`) with its own fault test
 (`make check-floorplan-fault`), the scan shift simulation (`make scan-shift`)
 and the threshold-voltage mix (`make vt-mix`). Each project check has a fault
-target (`four-state-fault`, `scan-shift-fault`, `vt-mix-fault`,
-`check-clock-slew-fault`) that passes only when the check fails on a bad
-input.
+target (`four-state-fault`, `latency-fault`, `scan-shift-fault`,
+`vt-mix-fault`, `check-clock-slew-fault`, `check-views-fault`) that passes
+only when the check fails on a bad input.
 
 The flow, stage by stage, into `build/djt/`:
 
-    make synth floorplan pdn scan place cts route_global route finish gds views
+    make synth floorplan pdn scan place cts route_global route eco finish gds views
 
 Each stage reruns when the content of its inputs or settings changes. The
-whole sign-off, which takes about two and a half hours on eight threads:
+`eco` stage works on the routed database: it swaps cells for their SLVT twins,
+which keep every footprint and wire, on the clock-tree drivers still over the
+slew margin, on the leaf clock buffers of port registers near the edge of
+their window, and on every path that still misses setup at SS. The whole
+sign-off, which takes about three hours on eight threads:
 
     make signoff
 
-It builds to GDS and the views, runs `signoff run signoff/djt.toml` in full
-and then the project's checks on the routed layout: floorplan and scan
-targets, clock slew at every clock-tree pin at SS and FF in both modes
-(`make check-clock-slew`), scan shift, Vt mix and hold buffers, and the
-four-state simulation, each with its fault test. It fails unless the verdict
-is SIGNOFF PASS and every check passes. `make signoff SIGNOFF_ARGS=--record`
-also writes `runs/signoff.csv`. `make bumps` writes the assumed bump points
-of the IR analysis into `signoff/djt_bumps.toml` from the power grid.
+It builds to GDS and the views, reads the views back (`make check-views`),
+runs `signoff run signoff/djt.toml` in full and then the project's checks on
+the routed layout: floorplan and scan targets, clock slew at every clock-tree
+pin at SS and FF in both modes (`make check-clock-slew`), scan shift, Vt mix
+and hold buffers, the four-state simulation and the latency assertion, each
+with its fault test. It fails unless the verdict is SIGNOFF PASS and every
+check passes. `make signoff SIGNOFF_ARGS=--record` also writes
+`runs/signoff.csv`. `make bumps` writes the assumed bump pads of the IR
+analysis into `signoff/djt_bumps.toml` from the power grid.
+
+## Hand-off views
+
+`make views` writes them into `build/djt/views/` from the final database, and
+`make check-views` reads each back with OpenROAD and KLayout and holds it to
+the block and the plan. The integration notes (`doc/integration.rst`) describe
+them.
+
+| View | File |
+|---|---|
+| GDS, the SRAM and regfile macros as black boxes | `build/djt/final.gds` |
+| Abstract LEF, supply pins on M9 | `djt.lef` |
+| Liberty, func mode, SS and FF | `djt_ss.lib`, `djt_ff.lib` |
+| Netlist without fill and taps | `djt.v` |
+| Parasitics | `djt.spef` |
+| Constraints, func and shift | `djt_func.sdc`, `djt_shift.sdc` |
+| Pin order | `djt.pins` |
 
 ## Layout
 
