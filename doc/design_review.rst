@@ -162,10 +162,10 @@ that shows the fix, and whether it has passed.
      - The 60 ps limit holds at all clock-tree pins in both modes at SS and
        FF, and the trees are built to it at SS. A project script checks it on
        the final layout and fails ``make signoff``.
-     - signoff-first-pass: the trees were built to 53.9 ps at SS, but the
-       clock slew script in ``make signoff`` read 114.1 ps at SS on the routed
-       layout, 28 of 9,220 pins over, all under one gate of the east stage
-       column. Open, listed in ``signoff/pending``.
+     - signoff-first-pass read 114.1 ps at SS on the routed layout, 28 of
+       9,220 pins over. signoff-band, with the trees built to 48 ps and
+       checked again at global route and in the ECO: 54.4 ps at SS and
+       53.0 ps at FF, 0 of 9,292 pins over, passed.
    * - T1
      - With each rail's bumps on a 50 µm grid placed 25 µm from the jet-list
        regfiles, the M8 and M9 mesh alone drops 13.3 mV there, and M6 adds
@@ -174,7 +174,7 @@ that shows the fix, and whether it has passed.
      - The drop is stated for the bump map of ``signoff/djt_bumps.toml``, and
        the plan requires a pad of each rail within 35 µm of the regfiles. Any
        other map must be analysed again.
-     - signoff-band, ir check, with this map.
+     - signoff-band, ir check with this map: VDD 1.68%, VSS 1.02%, passed.
    * - T2
      - "Every 50 µm on each rail in a checkerboard" admits several bump counts
        and no offset, and a pad needs a layer above M9 that the block does not
@@ -182,7 +182,7 @@ that shows the fix, and whether it has passed.
      - serious
      - The integration notes list each pad centre by rail from the block's
        origin, the pad size and its landing on the M9 straps.
-     - Integration notes, supply section.
+     - Integration notes, Power section, which lists the 15 pad centres.
    * - T3
      - With 990 hold cells inside the stage 1 column, its pin accesses rise to
        6.5 per µm², above the 4.9 of the corridor that failed to route.
@@ -190,8 +190,9 @@ that shows the fix, and whether it has passed.
      - Not changed. The hold cells' pins connect on M1 to M3 beside their
        flip-flop, and the corridor failed on M4 and M6. The column is judged by
        the global router's congestion and the detailed router's markers in it.
-     - band-48: no congested gcell at global route. Detailed routing in
-       band-48 and signoff-band.
+     - band-48 and signoff-band: no congested gcell at global route, no
+       marker after detailed routing; routing, drc and lvs passed in
+       signoff-band.
    * - T4
      - The plan says the early input registers need no hold cells, while the
        band plans 990 of them on ``pf_in``. A stage 1 register clocked 44 ps
@@ -200,8 +201,9 @@ that shows the fix, and whether it has passed.
      - Port registers now states that the stage 1 registers, hung in groups of
        64 from their clock gates, stay near the mean and take hold cells in
        their column; only the link ingress registers stand early.
-     - band-48 clock-tree report (``pf_in_*`` within −11.5 and +9.7 ps of the
-       mean at SS); hold buffers in signoff-band.
+     - signoff-band: hold buffers 6.57% of cell area, hold met in both modes;
+       ``pf_in_*`` registers within −2.9 and +11.4 ps of the mean at SS as
+       built.
    * - T5
      - Pins every 95 nm, alternately on M4 and M6, are 2.97 M6 tracks apart,
        and some M6 pins meet the rows of the M6 supply straps.
@@ -210,14 +212,14 @@ that shows the fix, and whether it has passed.
        pins on distinct tracks. The straps end at the core's edge, so an M6 pin
        in a strap's row is joined in the 1.08 µm margin. Not changed to skip
        strap rows.
-     - Detailed routing markers at the west and east edges, signoff-band.
+     - signoff-band: no router marker, routing and drc passed.
    * - T6
      - M7 straps at a 5.4 µm pitch take 24% of the M7 tracks over the crossbar,
        and no budget counts it.
      - low
      - Stated in the plan. M7 carried 3.8 mm of signal wire in
        signoff-first-pass, under 1% of its capacity.
-     - signoff-band routing.
+     - signoff-band: routing passed.
    * - T7
      - The band's depth rests on a macro halo that the plan did not state, and
        the band covers 51% of the core's height, not its south half.
@@ -230,7 +232,7 @@ that shows the fix, and whether it has passed.
        of each rail where the old had one, not three.
      - low
      - The budget gives M5 and below 2 mV, and the wording is corrected.
-     - signoff-band, ir check.
+     - signoff-band, ir check, passed.
 
 The testbench has ten runs of the twelve that sign-off allows: workload,
 backpressure with seeds 1 and 2, regport, hold, reset_traffic, reset_transfer,

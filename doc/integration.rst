@@ -12,10 +12,9 @@ port on the south edge. The function, the floorplan and the budgets are given
 in the Currant-DJT plan, and the behaviour at the ports in the Currant-DJT
 ports and registers document.
 
-The block is not signed off (see ``signoff/pending``). Figures marked *first
-pass* were measured on the layout of run signoff-first-pass and are to be
-replaced by those of the release run, the ``make signoff`` run whose layout is
-handed off. Figures without the mark do not change with the layout.
+The figures below come from run signoff-band, the ``make signoff`` run of
+release 1.0 whose layout is handed off (its record is in ``runs/``). Figures
+that do not depend on the layout carry no run.
 
 
 Outline
@@ -75,11 +74,10 @@ gives one signal pin as its name, edge, layer and the x and y of its centre in
 edge from west to east, then the east edge from south to north, the north edge
 from east to west and the west edge from north to south.
 
-In the first pass the pass-through pins lay between y = 1.16 and 26.03 µm, the
-track word 0 pins between x = 24.0 and 62.2 µm, the jet row between 88.6 and
-105.3 µm and track word 1 between 131.7 and 192.8 µm. The release run spreads
-the pass-through pins over the band given under Pass-through band in the plan,
-so only its own pin order view holds for the chip.
+The pass-through pins are spread evenly over the band given under
+Pass-through band in the plan, from y = 1.12 to 49.64 µm, about 95 nm apart and
+alternately on M4 and M6, in bit order from the south with ``pf_in_valid``
+first. The exact positions are those of the pin order view.
 
 
 Clocks
@@ -95,23 +93,25 @@ plan's window of the tree's mean arrival.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Clock tree, first pass
+   * - Clock tree
      - Mean arrival, SS
      - Mean arrival, FF
      - Insertion in the model, SS
      - Insertion in the model, FF
    * - ``clk``
-     - 333.5 ps
-     - 206.6 ps
-     - 205 to 446 ps
-     - 134 to 268 ps
+     - 329.3 ps
+     - 204.0 ps
+     - 200 to 427 ps
+     - 130 to 254 ps
    * - ``cfg_clk``
-     - 65.0 ps
-     - 39.6 ps
-     - 50 to 62 ps
+     - 61.6 ps
+     - 38.1 ps
+     - 50 to 61 ps
      - 32 to 36 ps
 
-The mean arrival at TT was 252.4 ps on ``clk`` and 48.9 ps on ``cfg_clk``. The
+The mean arrival at TT is 249.2 ps on ``clk`` and 46.6 ps on ``cfg_clk``. The
+port registers of ``clk`` lie within 41.5 ps of the mean at SS, 35.6 ps at TT
+and 32.5 ps at FF, against the plan's 44.45 ps. The
 insertion is the range of the models' minimum and maximum clock tree paths.
 The models' setup and clock-to-output arcs include the block's own trees, so
 the chip must time them with propagated clocks. With an ideal clock OpenSTA
@@ -134,83 +134,82 @@ layout and its SPEF, with the func SDC, one corner to a session.
    * - Ports (func mode)
      - Outside
      - Left inside
-     - Setup slack, SS, first pass
-     - Hold slack, SS, first pass
-     - Hold slack, FF, first pass
-     - Setup slack, FF, first pass
+     - Setup slack, SS
+     - Hold slack, SS
+     - Hold slack, FF
+     - Setup slack, FF
    * - ``trk_*`` inputs
      - 400 ps
      - 462 ps
-     - 15.7 ps
-     - 49.8 ps
-     - 23.1 ps
-     - 232.6 ps
+     - 20.4 ps
+     - 38.7 ps
+     - 13.2 ps
+     - 224.6 ps
    * - ``jet_*`` inputs
      - 400 ps
      - 462 ps
-     - −10.1 ps
-     - 47.3 ps
-     - 21.1 ps
-     - 214.0 ps
+     - 17.8 ps
+     - 35.4 ps
+     - 10.9 ps
+     - 227.5 ps
    * - ``trk_ready``
      - 400 ps
      - 462 ps
-     - 160.6 ps
-     - 167.8 ps
-     - 82.3 ps
-     - 283.9 ps
+     - 159.0 ps
+     - 181.5 ps
+     - 90.4 ps
+     - 289.6 ps
    * - ``jet_ready``
      - 400 ps
      - 462 ps
-     - 195.8 ps
-     - 107.0 ps
-     - 52.8 ps
-     - 298.5 ps
+     - 174.0 ps
+     - 153.4 ps
+     - 77.8 ps
+     - 297.4 ps
    * - ``tag_ready``
      - 445 ps
      - 417 ps
-     - 14.8 ps
-     - 93.1 ps
-     - 46.3 ps
-     - 173.3 ps
+     - 8.5 ps
+     - 64.1 ps
+     - 38.0 ps
+     - 156.3 ps
    * - ``tag_valid``, ``tag_word``
      - 445 ps
      - 417 ps
-     - 107.3 ps
-     - 106.8 ps
-     - 51.8 ps
-     - 238.1 ps
+     - 54.9 ps
+     - 105.1 ps
+     - 52.9 ps
+     - 227.5 ps
    * - ``pf_in_*``
      - 480 ps
      - 382 ps
-     - −84.2 ps
-     - 53.2 ps
-     - 16.4 ps
-     - 141.9 ps
+     - 40.5 ps
+     - 31.9 ps
+     - 11.6 ps
+     - 185.9 ps
    * - ``pf_out_*``
      - 480 ps
      - 382 ps
-     - 76.9 ps
-     - 83.1 ps
-     - 36.3 ps
-     - 226.0 ps
+     - 150.4 ps
+     - 86.0 ps
+     - 38.4 ps
+     - 259.3 ps
    * - register port inputs, on ``cfg_clk``
      - 4 ns
      - 6 ns
-     - 776.7 ps
+     - 764.6 ps
      - none
      - none
-     - 824.5 ps
+     - 817.7 ps
    * - register port outputs, on ``cfg_clk``
      - 4 ns
      - 6 ns
-     - 5,759.0 ps
-     - 101.0 ps
-     - 48.1 ps
-     - 5,868.9 ps
+     - 5,725.6 ps
+     - 89.5 ps
+     - 42.3 ps
+     - 5,845.9 ps
 
-The negative setup slack at ``jet_*`` and ``pf_in_*`` is open in
-``signoff/pending``. The register port inputs have no hold check, for the
+Every interface meets its budget at both corners. The register port inputs have no hold check, for the
 reason given under Register port. The block is timed with the following
 drivers and loads at its ports.
 
@@ -232,7 +231,7 @@ drivers and loads at its ports.
      - 4 fF
 
 OpenSTA does not add the load set by ``set_load`` to a net that has SPEF
-parasitics. On the first-pass layout the arrival at ``trk_ready`` stays the
+parasitics. On the layout of run signoff-first-pass the arrival at ``trk_ready`` stays the
 same with a load of 1.44, 4 or 23.04 fF. The block's own output figures are
 therefore at zero external load, and the models' tables add the chip's load.
 
@@ -276,36 +275,36 @@ load, as OpenSTA does.
    :header-rows: 1
    :widths: 34 16 16 17 17
 
-   * - Model, first pass, at zero external load
+   * - Model, at zero external load
      - Setup, SS
      - Setup, FF
      - Clock-to-output, SS
      - Clock-to-output, FF
    * - track link
-     - 75.3 ps
-     - −2.9 ps
-     - 602.0 ps
-     - 369.4 ps
-   * - jet link
-     - 92.5 ps
-     - 12.7 ps
-     - 568.5 ps
-     - 355.5 ps
-   * - tag link
-     - 22.4 ps
+     - 73.7 ps
      - 7.6 ps
-     - 609.9 ps
-     - 370.2 ps
+     - 599.1 ps
+     - 361.1 ps
+   * - jet link
+     - 74.8 ps
+     - 4.2 ps
+     - 584.7 ps
+     - 353.7 ps
+   * - tag link
+     - 48.4 ps
+     - 33.9 ps
+     - 655.3 ps
+     - 377.4 ps
    * - pass-through
-     - 79.2 ps
-     - 1.0 ps
-     - 606.7 ps
-     - 349.0 ps
+     - −14.2 ps
+     - −27.0 ps
+     - 531.0 ps
+     - 313.7 ps
    * - register port
-     - 5,136.6 ps
-     - 5,126.8 ps
-     - 256.6 ps
-     - 133.3 ps
+     - 5,162.9 ps
+     - 5,138.5 ps
+     - 288.2 ps
+     - 154.9 ps
 
 Each figure is the worst over the interface's ports, measured from the clock
 pin. The same timing with the driving cells of the func SDC, a BUFx4 at the
@@ -396,16 +395,16 @@ chain's tail.
 
    * - Chains
      - Clock
-     - Flip-flops, first pass
+     - Flip-flops
    * - 0 to 14
      - ``clk``
-     - 430 in chains 3, 7, 8, 10 and 12, 431 in the others
+     - 430 in chains 4, 7, 12, 13 and 14, 431 in the others
    * - 15
      - ``cfg_clk``
      - 38
 
-The chains hold all 6,498 flip-flops. Hold in shift mode failed by 48.0 ps at
-SS on 7 paths from ``scan_in`` in the first pass (``signoff/pending``).
+The chains hold all 6,498 flip-flops. Hold in shift mode is met at every
+corner, +3.6 ps at FF and +21.5 ps at SS.
 
 
 Power
@@ -447,19 +446,19 @@ power grid into ``signoff/djt_bumps.toml``.
    :widths: 40 30 30
 
    * - Figure
-     - First pass
-     - Release run
+     - signoff-first-pass (first grid)
+     - signoff-band
    * - static drop, ``VDD``
      - 6.18% (43.3 mV), over the limit
-     - to be filled
+     - 1.68% (11.8 mV), at the jet-list regfiles
    * - static drop, ``VSS``
      - 9.41% (65.9 mV), over the limit
-     - to be filled
+     - 1.02% (7.2 mV), at the jet-list regfiles
    * - power in the workload (estimate)
      - 47.9 mW
-     - to be filled
+     - 47.7 mW
 
-The first-pass drop was measured with the first grid, fed at one point for
+The signoff-first-pass drop was measured with the first grid, fed at one point for
 each bump.
 
 
@@ -556,5 +555,8 @@ Not checked
   for shift mode, whose timing the chip takes from the shift SDC.
 * The models do not follow the slew of the chip's clock at the clock pins.
 * The chip's own merge of the macro layouts and its DRC and LVS with them.
-* The first-pass layout has open DRC, LVS, IR drop, setup and clock slew
-  items, listed in ``signoff/pending``.
+* The drop is analysed for the bump map listed under Power alone.
+* The output loads of the SDC (4 fF, and 10 fF on ``pf_out_*``) are not in the
+  block's output timing, because OpenSTA adds no ``set_load`` to a net with
+  SPEF parasitics. The sign-off timing reads the outputs in the same way, so
+  its output slack is likewise at zero external load.

@@ -1139,9 +1139,12 @@ Every port that switches, all but ``clk`` and ``cfg_clk``, meets a BUFx2 at
 its pin, placed by the flow after global placement. Hold is repaired in func
 mode and then once more with the scan inputs freed from their case analysis
 and given their shift-mode budget, so that both modes are repaired. Setup and
-hold are repaired on global-route parasitics, and the last setup misses at SS
-on the routed layout are removed by the ECO stage, which swaps the cells of
-each failing path for their SLVT twins. A twin has the same footprint and
+hold are repaired on global-route parasitics. The ECO stage then works on
+the routed layout with extracted parasitics, and swaps cells for their SLVT
+twins: the cells of each path that still misses setup at SS, the driver of
+each net whose pins read over 310 ps (the kit's limit is 320 ps), and the leaf
+clock buffer of each port register within 4 ps of its window's edge (a late
+one's for SLVT, an early one's for RVT). A twin has the same footprint and
 pins, so no wire is routed again.
 
 Scripts of the project measure the targets that the sign-off command does

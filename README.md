@@ -9,47 +9,50 @@ constituents, evaluates eight working points and sends one 32-bit tag word per
 jet. A 513-bit particle-flow bus passes through it in exactly two cycles. The
 block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with six SRAM macros.
 
-![Routed layout, run signoff-first-pass](runs/final.png)
+![Routed layout, run signoff-band](runs/final.png)
 
-The picture shows the routed block of run signoff-first-pass: the six macros
-along the north edge (empty, since the kit has no layout for them), the logic
-below them, and the pass-through corridor along the south edge with its two
-stage columns at the west and east ends.
+The picture shows the routed block of run signoff-band. The M8 and M9 supply
+mesh covers the whole block. The six macros stand along the north edge (empty,
+since the kit has no layout for them), and the pass-through crosses the south
+half in a band, with a stage column at the west and east edges.
+`runs/placed_units.png` shows the placed cells coloured by unit.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at TRACK_DEPTH 72, with the
-outline fixed at 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting
-utilization. `make signoff` has run from a clean checkout to a routed layout,
-GDS and hand-off views, and `signoff run` on that layout gives SIGNOFF OPEN:
-every check that fails is listed with its figure in `signoff/pending`. The
-worst open items are the routing congestion at the west pass-through stage
-column, which leaves router markers, DRC markers and shorts there, setup at
-SS, clock slew and port skew in the east stage column, hold in shift mode,
-and the static IR drop.
+Release 1.0. The RTL is frozen at TRACK_DEPTH 72, with the outline fixed at
+193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Run
+signoff-band is `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
+with the flow at commit ee33f11. @@VERDICT@@
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 at 889 ps | −84.2 ps, 69 of 13,488 endpoints, in func mode | signoff-first-pass |
-| Hold at SS and FF | slack ≥ 0 | func +2.2 ps at FF; shift −48.0 ps at SS, 7 endpoints from `scan_in` | signoff-first-pass |
-| Four regions in the event slot | ≤ 168 cycles | 160 cycles (`bench_slot_cycles`) | bench, workload |
-| Jet-list read to tag word | ≤ 10 cycles | 7 cycles, by the pipeline in `doc/plan.rst` | not measured at the ports |
-| Placed cells | about 48,000, at most 96,000 | 47,871 placed, 55,406 after clock trees and repair | place-depth-72, signoff-first-pass |
-| Outline | 2:1, long side east-west, 46% starting utilization | 193.86 × 96.93 µm, 45.9%, fixed at RTL freeze | place-depth-72 |
-| SLVT share | ≤ 32% of cells | 9.7% on the routed layout | signoff-first-pass |
-| Hold buffers | < 8% of cell area | 7.38% (5,573 cells) on the routed layout | signoff-first-pass |
-| Static IR drop | ≤ 2% per rail | VDD 6.18%, VSS 9.41%, at 7 and 8 assumed bump points | signoff-first-pass |
-| Clock slew at every clock-tree pin | ≤ 60 ps at every corner and mode | 114.1 ps at SS, 28 of 9,220 pins over, routed; 53.9 ps when built | signoff-first-pass, cts-ports |
-| Port registers near the mean clock arrival | within 44.45 ps at every corner | 57.8 ps at SS, 110 of 1,350 over; 46.5 ps at TT, 9 over | signoff-first-pass |
-| Layers, DRC, LVS | signals on M1 to M7, no marker | 1,547 router markers, 188 DRC markers, 82 shorts, all in the west stage column | signoff-first-pass |
-| Pins, macros, layers, scan chains | plan's floorplan | 20 of 20 items pass | `make check-floorplan` |
-| Scan shift through every chain | every chain shifts | 16 chains, 6,498 flops, on the routed netlist | signoff-first-pass |
-| Control outputs after reset, four-state | none unknown | 0 of 7,384 samples unknown, RTL in Icarus | `make four-state` |
-| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs, 100% lines and branches, 29 of 30 and 20 of 20; gate-level runs pass on both netlists | signoff-first-pass |
-| Equivalence, crossings, grid, macros, power | sign-off checks | pass; 47.9 mW in the workload | signoff-first-pass |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 at 889 ps | @@SETUP@@ in func mode | signoff-band |
+| Hold at SS and FF | slack ≥ 0 | @@HOLD@@ | signoff-band |
+| Four regions in the event slot | ≤ 168 cycles | 160 cycles (`bench_slot_cycles`) | signoff-band, bench |
+| Jet-list read to tag word | ≤ 10 cycles | 7 cycles, asserted on every tag word of every bench run; fails at a bound of 6 (`make latency-fault`) | signoff-band, bench |
+| Placed cells | about 48,000, at most 96,000 | 48,491 placed, @@CELLS@@ after clock trees, repair and ECO | signoff-band |
+| Outline | 2:1, long side east-west, 46% starting utilization | 193.86 × 96.93 µm, 45.9%, fixed at RTL freeze | signoff-band |
+| SLVT share | ≤ 32% of cells | @@SLVT@@ on the routed layout | signoff-band |
+| Hold buffers | < 8% of cell area | @@HOLDBUF@@ on the routed layout | signoff-band |
+| Static IR drop | ≤ 2% per rail | @@IR@@ | signoff-band |
+| Clock slew at every clock-tree pin | ≤ 60 ps at every corner and mode | @@SLEW@@ | signoff-band |
+| Port registers near the mean clock arrival | within 44.45 ps at every corner | @@SKEW@@ | signoff-band |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | @@ELEC@@ | signoff-band |
+| Layers, DRC, LVS | signals on M1 to M7, no marker | @@DRC@@ | signoff-band |
+| Pins, macros, layers, scan chains | plan's floorplan | 20 of 20 items pass | signoff-band, `make check-floorplan` |
+| Scan shift through every chain | every chain shifts | 16 chains, 6,498 flops, on the routed netlist | signoff-band |
+| Control outputs after reset, four-state | none unknown | 0 of 7,384 samples unknown, RTL in Icarus | signoff-band, `make four-state` |
+| Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs, 100% lines and branches, 29 of 30 and 20 of 20; gate-level runs pass on both netlists | signoff-band |
+| Equivalence, crossings, grid, macros, power | sign-off checks | pass; @@POWER@@ in the workload | signoff-band |
+| Hand-off views | read back by tools, held to the block | pass, with each fault test failing as it should | signoff-band, `make check-views` |
 
-The runs are listed in `runs/runs.rst`, each with a short record. The figures
-of the SRAM paths rest on typical-only macro models and are estimates.
+The runs are listed in `runs/runs.rst`, each with a short record; run
+signoff-band has `runs/signoff_band.rst`. The figures of the SRAM paths rest
+on typical-only macro models and are estimates, and so are power and IR drop,
+since the macros' power is their Liberty figure with the specification's
+figure added. The one surviving mutant inverts the clock of one store entry's
+clock gate, which no port can see in a zero-delay simulation (Currant-DJT
+design review).
 
 ## Tools
 
