@@ -186,6 +186,42 @@ macros, and area is their area in µm².
      - 0
      - 0
      - 7,676
+   * - signoff-band
+     - placed
+     - 48,491
+     - −3.3
+     - −9.2
+     - −11.7
+     - 0
+     -
+     - 6,612
+   * - signoff-band
+     - clock trees
+     -
+     - −35.2
+     - −112.7
+     - 6.6
+     -
+     -
+     - 7,600
+   * - signoff-band
+     - global route, repaired
+     -
+     - −24.9
+     - −563.7
+     - 2.8
+     - 0
+     -
+     -
+   * - signoff-band
+     - routed, ECO, sign-off verdict OPEN
+     - 55,667
+     - +1.2
+     - 0.0
+     - +3.6
+     - 0
+     - 0
+     - 7,688
 
 The records:
 
@@ -203,6 +239,7 @@ The records:
   (place-corridor-32, lane-beam-copy)
 * `First full sign-off run <signoff_first_pass.rst>`_ (signoff-first-pass)
 * `Pass-through band, upper grid and closure <closure_band.rst>`_ (band-48)
+* `Release sign-off run <signoff_band.rst>`_ (signoff-band)
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run signoff-first-pass, against which later runs are compared.
+run signoff-band, against which later runs are compared.

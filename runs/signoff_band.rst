@@ -98,3 +98,48 @@ flops that it drives. The ECO stage now swaps the driver of any net whose pins
 read over 310 ps for its SLVT twin. On this routed database it swapped two
 drivers, and the worst net went from 330.0 to 320.6 ps by the ECO's own
 extraction.
+
+Final verdict
+=============
+
+The invocation from the ECO stage (ee33f11) swapped the two drivers and ran
+finish, GDS, views and ``signoff run`` again. Every check passed but
+electrical:
+
+.. code-block:: text
+
+   eco: 2 drivers of slow nets swapped to SLVT
+   eco: place8638 still drives pins at 320.6 ps
+   eco: patched, setup at SS, WNS 1.2 ps, TNS 0.0 ps
+   eco: patched, hold at FF, WNS 3.6 ps, TNS 0.0 ps
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 7 pins over; worst _58291_/A1 0.3224 ns (at most 0.32)
+           fail slew/shift/SS: 7 pins over; worst _58291_/A1 0.3224 ns (at most 0.32)
+   SIGNOFF FAIL djt (not signed off): 27 passed; failed: electrical
+
+The 7 pins are loads of net8637, which the BUFx6f repair buffer place8638
+drives to 33 pins. The SLVT twin took 0.7 ps off at the sign-off's far pin.
+The swap is all that the ECO can do without routing again, and the
+global-route repair, which could have split the net, keeps no margin under the
+limit. The item was then listed in ``signoff/pending`` and ``signoff run
+--record`` repeated on the same build:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN djt (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The own checks of the invocation all passed: floorplan and scan targets (20 of
+20), clock slew (54.4 ps at SS and 53.0 ps at FF in both modes, 0 of 9,292
+pins over), scan shift (16 chains, 7,010 bits compared), Vt mix (SLVT 10.6% of
+55,667 cells) and hold buffers (6.57% of cell area), four-state, the latency
+assertion's fault test and the views' read-back, with every fault test failing
+as it should.
+
+Not run: a second full ``make signoff`` from a clean checkout at ee33f11 in
+one invocation. The stages kept across the restarts had unchanged inputs, so
+such a run builds the same databases if the tools repeat themselves at eight
+threads, which was not checked.

@@ -1,4 +1,4 @@
-# written by scripts/bump_sources.py from /var/cache/djt-build/runA/build/pdn.odb, 16 um pads
+# written by scripts/bump_sources.py from build/djt/pdn.odb, 16 um pads
 [power]
 sources.VDD = [
   ["M9", 23.08, 41.365],

@@ -22,28 +22,32 @@ half in a band, with a stage column at the west and east edges.
 Release 1.0. The RTL is frozen at TRACK_DEPTH 72, with the outline fixed at
 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Run
 signoff-band is `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
-with the flow at commit ee33f11. @@VERDICT@@
+with the flow at commit ee33f11; it was restarted from kept stages while the
+closure fixes came in, as its record says. `signoff run` on that layout gives SIGNOFF OPEN: every check passes but
+one, and the one open item, listed in `signoff/pending`, is the slew limit at
+SS on 7 load pins of one net, 322.4 ps against 320 ps. Release 1.0 is
+therefore not signed off. The project's own checks all pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 at 889 ps | @@SETUP@@ in func mode | signoff-band |
-| Hold at SS and FF | slack ≥ 0 | @@HOLD@@ | signoff-band |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack ≥ 0 at 889 ps | +1.2 ps, no endpoint of 13,488 missing, in func mode | signoff-band |
+| Hold at SS and FF | slack ≥ 0 | +3.6 ps at FF and +21.7 ps at SS, in func and in shift mode | signoff-band |
 | Four regions in the event slot | ≤ 168 cycles | 160 cycles (`bench_slot_cycles`) | signoff-band, bench |
 | Jet-list read to tag word | ≤ 10 cycles | 7 cycles, asserted on every tag word of every bench run; fails at a bound of 6 (`make latency-fault`) | signoff-band, bench |
-| Placed cells | about 48,000, at most 96,000 | 48,491 placed, @@CELLS@@ after clock trees, repair and ECO | signoff-band |
+| Placed cells | about 48,000, at most 96,000 | 48,491 placed, 55,667 after clock trees, repair and ECO | signoff-band |
 | Outline | 2:1, long side east-west, 46% starting utilization | 193.86 × 96.93 µm, 45.9%, fixed at RTL freeze | signoff-band |
-| SLVT share | ≤ 32% of cells | @@SLVT@@ on the routed layout | signoff-band |
-| Hold buffers | < 8% of cell area | @@HOLDBUF@@ on the routed layout | signoff-band |
-| Static IR drop | ≤ 2% per rail | @@IR@@ | signoff-band |
-| Clock slew at every clock-tree pin | ≤ 60 ps at every corner and mode | @@SLEW@@ | signoff-band |
-| Port registers near the mean clock arrival | within 44.45 ps at every corner | @@SKEW@@ | signoff-band |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | @@ELEC@@ | signoff-band |
-| Layers, DRC, LVS | signals on M1 to M7, no marker | @@DRC@@ | signoff-band |
+| SLVT share | ≤ 32% of cells | 10.6% on the routed layout | signoff-band |
+| Hold buffers | < 8% of cell area | 6.57% (4,947 cells) on the routed layout | signoff-band |
+| Static IR drop | ≤ 2% per rail | VDD 1.68% (11.8 mV), VSS 1.02% (7.2 mV), fed at 15 assumed 16 µm bump pads | signoff-band |
+| Clock slew at every clock-tree pin | ≤ 60 ps at every corner and mode | 54.4 ps at SS and 53.0 ps at FF, 0 of 9,292 pins over (`make check-clock-slew`); 52.5 ps at TT in sign-off | signoff-band |
+| Port registers near the mean clock arrival | within 44.45 ps at every corner | 41.5 ps at SS, 35.6 ps at TT, 32.5 ps at FF, 0 of 1,350 over | signoff-band |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | open: 7 pins of one net at 322.4 ps at SS (limit 320 ps); capacitance passes, and every switching port meets a buffer | signoff-band |
+| Layers, DRC, LVS | signals on M1 to M7, no marker | 0 router markers, 0 DRC markers in the 40 windows drawn, LVS passes | signoff-band |
 | Pins, macros, layers, scan chains | plan's floorplan | 20 of 20 items pass | signoff-band, `make check-floorplan` |
 | Scan shift through every chain | every chain shifts | 16 chains, 6,498 flops, on the routed netlist | signoff-band |
 | Control outputs after reset, four-state | none unknown | 0 of 7,384 samples unknown, RTL in Icarus | signoff-band, `make four-state` |
 | Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs, 100% lines and branches, 29 of 30 and 20 of 20; gate-level runs pass on both netlists | signoff-band |
-| Equivalence, crossings, grid, macros, power | sign-off checks | pass; @@POWER@@ in the workload | signoff-band |
+| Equivalence, crossings, grid, macros, power | sign-off checks | pass; 47.7 mW in the workload | signoff-band |
 | Hand-off views | read back by tools, held to the block | pass, with each fault test failing as it should | signoff-band, `make check-views` |
 
 The runs are listed in `runs/runs.rst`, each with a short record; run
