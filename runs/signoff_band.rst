@@ -143,3 +143,49 @@ Not run: a second full ``make signoff`` from a clean checkout at ee33f11 in
 one invocation. The stages kept across the restarts had unchanged inputs, so
 such a run builds the same databases if the tools repeat themselves at eight
 threads, which was not checked.
+
+Placement by unit
+=================
+
+``runs/placed_units.png`` is drawn by ``flow/unit_image.py`` from the placed
+database of this run. Flip-flops and macros keep their unit's name, and every
+other cell takes the unit of the nearest named cell over nets of up to 16
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Colour
+     - Unit
+   * - blue
+     - track link (``u_trklink``)
+   * - dark green, light green
+     - lanes 0 and 1 (``u_lane0``, ``u_lane1``)
+   * - red
+     - track store (``u_store``)
+   * - orange
+     - issue (``u_issue``)
+   * - purple
+     - gather crossbar (``u_gather``)
+   * - brown
+     - jet list (``u_jetlist``)
+   * - pink
+     - reduction (``u_reduce``)
+   * - olive
+     - cut network (``u_cut``)
+   * - cyan
+     - tag FIFO (``u_tagfifo``)
+   * - mid grey
+     - register port and configuration (``u_cfg``)
+   * - light orange
+     - pass-through stages (``u_passthru``)
+   * - dark grey, pale grey
+     - macros, cells reached from no unit
+
+Each lane has cells beside its SRAM pair in the north and a second group in
+the south-east, and the ``u_cfg`` registers stand in two groups, in the
+south-west and the south-east. The store fills the centre under the jet list, and the crossbar
+runs across it from the jet list southwards. The reduction, cut network and
+tag FIFO lie in the south-west of centre, over the tag pins. The two stage
+columns stand at the west and east edges of the band.
