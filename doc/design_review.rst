@@ -115,7 +115,8 @@ that shows the fix, and whether it has passed.
        stage columns exclude other cells.
      - signoff-first-pass: 322 congested gcells at global route, over the two
        pass-through stage columns, and 1,547 router markers left in the west
-       column. Open, listed in ``signoff/pending`` (routing, drc, lvs).
+       column. signoff-band, with the band of T1 to T8: no congested gcell, no
+       marker, routing, drc and lvs passed.
    * - R12
      - M6 and M8 both run east-west, so without M7 the upper mesh met the M5
        and M6 straps nowhere. Sparse M5 straps could also miss a macro's M4
@@ -132,8 +133,9 @@ that shows the fix, and whether it has passed.
      - The block is one level and keeps the whole 2%. The analysis is fed at
        assumed bump points every 50 µm on each rail.
      - signoff-first-pass: the ir check with 7 VDD and 8 VSS bump points
-       failed, 6.18% on VDD and 9.41% on VSS at the jet-list regfile. Open,
-       listed in ``signoff/pending``.
+       failed, 6.18% on VDD and 9.41% on VSS at the jet-list regfile.
+       signoff-band, with the grid and the bump pads of T1 and T2: 1.68% and
+       1.02%, passed.
    * - R14
      - The finding read the 96,000-cell ceiling as allowing three times the
        estimate, and proposed 48,000.
