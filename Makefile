@@ -92,6 +92,7 @@ signoff:
 
 include scripts/checks.mk
 -include flow/backend.mk
+include eco/tag_sum.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -435,23 +435,37 @@ Working point k (k = 0 to 7) passes when all of the following hold:
 Tag word
 --------
 
+Release 1.2 changes one field of the tag word. Bits 25:18 carry the jet's
+sum divided by 16 and rounded down (bits 11:4 of sum) in place of max. Since
+sig has an LSB of 1/8, one step of the field is a significance of 2. The maximum still enters every working
+point through MIN_MAX, and every other field, port, register and latency is
+that of release 1.1. Release 1.2 is made as an engineering change on the
+signed-off layout of release 1.1 (see Engineering change for release 1.2).
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 15 40 45
 
    * - Bits
-     - Field
+     - Release 1.1
+     - Release 1.2
    * - 7:0
+     - pass bits, bit k for working point k
      - pass bits, bit k for working point k
    * - 12:8
      - n_disp
+     - n_disp
    * - 17:13
+     - n_prompt
      - n_prompt
    * - 25:18
      - max
+     - sum bits 11:4 (sum / 16, rounded down)
    * - 29:26
      - jet index within its region (0 to 15)
+     - jet index within its region (0 to 15)
    * - 31:30
+     - region number, bits 1:0
      - region number, bits 1:0
 
 One tag word is sent for each jet of a gathered region, in jet order within
@@ -1169,3 +1183,51 @@ not:
 * clock slew at the clock-tree pins, as given under Clocks
 * scan shift through all chains
 * a four-state simulation in which no control output is unknown after reset
+
+
+Engineering change for release 1.2
+==================================
+
+Release 1.2 changes bits 25:18 of the tag word (see Tag word). It is made on
+the signed-off database of release 1.1, which its own RTL and scripts still
+rebuild and which stays signed off. The RTL, model, bench-case and testbench
+changes stand as one patch, which the build applies to a copy of the sources.
+The patched RTL is synthesised on its own, and its netlist is compared with
+release 1.1's synthesis register by register to find what changed.
+
+In the routed netlist of release 1.1, tag register bits 18 to 25
+(``u_cut.tag``) take their D inputs straight from the nets that carry max
+0 to 7 in true polarity, each the output of an inverter after the QN pin of
+a ``u_reduce.maximum`` flip-flop. Bits 4 to 11 of sum are available the same
+way, at the inverters after the ``u_reduce.sum`` flip-flops that also drive the
+MIN_SUM compares. The patched design needs only the eight D pins moved from
+the max nets to the sum nets of the same polarity. The max nets keep their
+compare loads, so no cell becomes dead, and the change is made in metal
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Plan
+   * - cells added, removed, moved or resized
+     - none
+   * - nets rerouted
+     - 16: eight sum nets that gain a load, eight max nets that lose one
+   * - kept as in release 1.1
+     - ports, pin shapes and order, outline, clock tree, placement, and the
+       cells and fill of the base layers
+   * - new wire
+     - 26 to 35 µm from each sum inverter to its tag register
+
+The eight sum inverters are INVx1 cells that already drive eight compare
+inputs each, so the added wire slows the MIN_SUM compares. If sign-off timing
+of the changed layout misses, the first remedy is a larger inverter in the
+same place, which gives up the metal-only change but keeps the placement and
+adds no cell.
+
+The sign-off configuration of release 1.2 holds the same locked limits as
+release 1.1, takes the patched synthesis for equivalence, and compares the
+final layout with release 1.1's final database. Its own goals are no cell
+added and at most 16 nets rerouted.
