@@ -7,7 +7,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 export SDC_FILE FLOW_DIR
 
-.PHONY: synth floorplan pdn scan place ci-place ci signoff check-floorplan check-floorplan-fault bumps clean FORCE
+.PHONY: synth floorplan pdn scan place ci-place ci signoff check-floorplan check-floorplan-fault bumps layout-picture clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -70,6 +70,12 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/layout_image.py
 
 $(BUILD_DIR)/placed_units.png: $(BUILD_DIR)/placed.odb flow/unit_image.py
 	openroad -python -exit -no_splash flow/unit_image.py $(BUILD_DIR)/placed.odb $@
+
+# README picture of the final layout, committed as runs/final_units.png
+layout-picture: $(BUILD_DIR)/final_units.png
+
+$(BUILD_DIR)/final_units.png: $(BUILD_DIR)/final.odb flow/unit_image.py
+	openroad -python -exit -no_splash flow/unit_image.py $(BUILD_DIR)/final.odb $@ --floorplan --width 1000
 
 # project checks on the placed database
 PLACE_CHECK_ARGS = --odb $(BUILD_DIR)/placed.odb --floorplan $(BUILD_DIR)/scan.odb --chains $(BUILD_DIR)/scan_chains.txt

@@ -9,13 +9,18 @@ constituents, evaluates eight working points and sends one 32-bit tag word per
 jet. A 513-bit particle-flow bus passes through it in exactly two cycles. The
 block is hardened flat in ASAP7 at 1.125 GHz (889 ps) with six SRAM macros.
 
-![Routed layout, run signoff-split](runs/final.png)
+![Final layout of run signoff-split, cells coloured by unit](runs/final_units.png)
 
-The picture shows the routed block of run signoff-split. The M8 and M9 supply
-mesh covers the whole block. The six macros stand along the north edge (empty,
-since the kit has no layout for them), and the pass-through crosses the south
-half in a band, with a stage column at the west and east edges.
-`runs/placed_units.png` shows the placed cells coloured by unit.
+The picture shows the final layout of run signoff-split with its cells coloured
+by unit. It is drawn from the final database by `flow/unit_image.py`
+(`make layout-picture`). The six macros stand along the north edge, with the
+lane SRAM pairs at the ends and the jet-list regfiles in the middle. The track
+store fills the centre and the gather crossbar lies under the regfiles. The
+pass-through band (thick outline) covers the south half of the core, with a
+stage column at the west and east edges, and the thin grid marks the M8 and M9
+supply straps. The routed layout, with every routing layer drawn, is
+`runs/final.png`, and `runs/placed_units.png` shows the placed cells coloured
+by unit.
 
 ## Status
 
