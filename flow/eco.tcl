@@ -337,6 +337,11 @@ foreach pass {1 2 3 4 5 6} {
   }
 }
 puts "eco: $hold_swaps cells on short paths swapped to RVT"
+
+# Arrivals are searched again from scratch before the last report, because after these swaps the timer's
+# running worst and total slack held a few hundred endpoints (scan inputs, clock-tree dummy loads) at minus their
+# arrival. In run signoff-split the report read WNS -885.1 ps at SS while its worst path had +2.3 ps.
+sta::arrivals_invalid
 report_slack eco patched
 
 write_db $::env(BUILD_DIR)/eco.odb
