@@ -125,7 +125,8 @@ The port budgets are given under Budgets in the plan. They count from the mean
 clock arrival at the block's port registers, and input hold is checked against
 a minimum input delay of zero. The neighbours must meet the outside share.
 The slack below was measured by ``make check-views`` with OpenSTA on the final
-layout and its SPEF, with the func SDC, one corner to a session.
+layout and its SPEF, with the func SDC and its drivers and loads, one corner to
+a session.
 
 .. list-table::
    :header-rows: 1
@@ -230,10 +231,93 @@ drivers and loads at its ports.
      -
      - 4 fF
 
-OpenSTA does not add the load set by ``set_load`` to a net that has SPEF
-parasitics. On the layout of run signoff-first-pass the arrival at ``trk_ready`` stays the
-same with a load of 1.44, 4 or 23.04 fF. The block's own output figures are
-therefore at zero external load, and the models' tables add the chip's load.
+The output slack above and sign-off's own timing both include these loads.
+OpenSTA adds the ``set_load`` of a port to the reduced model of the port's SPEF
+net when it first computes the net's delay, and keeps that model for the rest
+of the session. The func SDC sets the loads before its first arrival query
+(the mean clock arrival of the port budgets), so the load is added in ``make
+check-views`` and in sign-off, which also reads the SPEF once more after the
+SDC. A ``set_load`` given after the delays have been computed is not added to
+the net. The driver then sees the larger of its own net and the new load as
+one lumped capacitance, without the wire's resistance.
+
+Session output-loads on the release 1.1 database, with sign-off's order of
+commands, read the loads below at the drivers of the outputs in func mode. A
+load is the driver's total, which is the pins and wire of its own net and the
+load of the SDC at the port. The session's setup and hold slack at SS agrees
+with sign-off's at every output within 0.001 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 15 15 15 15
+
+   * - Ports
+     - Driver
+     - Own net, SS
+     - With the SDC's load, SS
+     - Later by the load, SS
+     - Later by the load, FF
+   * - ``tag_word``
+     - BUFx2_ASAP7_75t_L
+     - 0.23 to 5.89 fF
+     - 4.23 to 9.89 fF
+     - 11.0 to 12.4 ps
+     - 5.2 to 6.1 ps
+   * - ``tag_valid``
+     - BUFx2_ASAP7_75t_L
+     - 15.29 fF
+     - 19.29 fF
+     - 9.9 ps
+     - 5.8 ps
+   * - ``trk_ready``
+     - BUFx2_ASAP7_75t_L
+     - 16.24 fF
+     - 20.25 fF
+     - 9.7 ps
+     - 5.2 ps
+   * - ``jet_ready``
+     - BUFx2_ASAP7_75t_L
+     - 7.53 fF
+     - 11.53 fF
+     - 9.1 ps
+     - 5.2 ps
+   * - ``pf_out_data``
+     - BUFx2_ASAP7_75t_L
+     - 0.16 to 10.70 fF
+     - 10.16 to 20.70 fF
+     - 25.7 to 31.7 ps
+     - 12.8 to 18.2 ps
+   * - ``pf_out_valid``
+     - INVx1_ASAP7_75t_R
+     - 5.58 fF
+     - 15.58 fF
+     - 70.8 ps
+     - 30.6 ps
+   * - ``cfg_ack``
+     - INVx1_ASAP7_75t_R
+     - 0.43 fF
+     - 4.43 fF
+     - 46.5 ps
+     - 22.7 ps
+   * - ``cfg_err``
+     - INVx1_ASAP7_75t_R
+     - 0.41 fF
+     - 4.41 fF
+     - 31.1 ps
+     - 13.4 ps
+   * - ``cfg_rdata``
+     - BUFx2_ASAP7_75t_L
+     - 0.10 to 0.72 fF
+     - 4.10 to 4.72 fF
+     - 10.4 to 12.2 ps
+     - 5.5 to 5.6 ps
+
+At zero external load the outputs have that much more setup slack and less
+hold slack. The tag outputs then read 62.0 ps of setup slack at SS instead of
+52.1 ps and ``pf_out_*`` 210.7 ps instead of 148.7 ps. The worst output hold
+is then 24.8 ps at FF on ``pf_out_data``, against the 37.4 ps above, so every
+output also meets hold without a load. The scan outputs carry no timed path in
+func mode and are not listed.
 
 In func mode ``scan_en`` must be held at 0. The scan ports then carry no timed
 path.
@@ -267,15 +351,29 @@ one corner to a session. They hold the arcs below and no power data.
 
 The models leave OCV to the chip, are characterised at zero slew at the pins
 and have no source latency. The capacitance of an output pin in the models is
-the block's own net on that pin (up to 16.6 fF on ``trk_ready``), and the
-clock-to-output tables assume that the chip's analysis counts it into the
-load, as OpenSTA does.
+the block's own net on that pin (up to 16.6 fF on ``trk_ready``). Each
+clock-to-output table is indexed by the total load on the output, and assumes
+that the chip's analysis counts the pin's own capacitance into it, as OpenSTA
+does.
+
+The clock-to-output arcs of the hand-off models also contain the func SDC's
+output loads. The views session reads the SDC with its loads, and the SDC's
+arrival query computes every output net's delay with 4 fF (10 fF on
+``pf_out_*``) on it. ``write_timing_model`` sets the port loads aside before it
+builds the tables, but it starts from those delays. At zero chip load a table
+therefore gives the block's delay into the SDC's load, and at any chip load it
+is later than the block by about the delay that the SDC's load adds (table
+under Port timing). A chip that times the block with its own loads at these
+ports sees the outputs later by that much, which is pessimistic for setup at
+the receiving registers and optimistic for their hold by as much (up to 6 ps
+on the tag outputs at FF). To time the outputs exactly, the chip should give
+these ports only the load that it adds beyond the SDC's.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 16 16 17 17
 
-   * - Model, at zero external load
+   * - Hand-off model, no chip load
      - Setup, SS
      - Setup, FF
      - Clock-to-output, SS
@@ -312,6 +410,54 @@ BUFx4 at the clock pin with a 43 ps slew at SS, is 26 ps later at the outputs
 at SS and 11 ps at FF, and its input setup is up to 21 ps and 9 ps smaller.
 These figures come from separate OpenSTA sessions on the layout of run
 signoff-split, one corner a session, outside ``make check-views``.
+
+In session output-loads a model was written in the views session's order from
+the func SDC without its two ``set_load`` lines. It differs from the hand-off
+model in the clock-to-output arcs of the 582 functional outputs alone. Its
+clock-to-output at no chip load equals, to 0.1 ps, the block's own at zero
+external load in the same session terms (no driving cells, OCV or source
+latency).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock-to-output, no chip load
+     - Hand-off model, SS
+     - Without the SDC's loads, SS
+     - Hand-off model, FF
+     - Without the SDC's loads, FF
+   * - track link
+     - 600.9 ps
+     - 591.7 ps
+     - 361.8 ps
+     - 356.8 ps
+   * - jet link
+     - 582.3 ps
+     - 573.6 ps
+     - 352.7 ps
+     - 347.8 ps
+   * - tag link
+     - 657.0 ps
+     - 647.5 ps
+     - 378.3 ps
+     - 372.8 ps
+   * - pass-through
+     - 531.7 ps
+     - 473.7 ps
+     - 315.6 ps
+     - 286.5 ps
+   * - register port
+     - 285.0 ps
+     - 240.7 ps
+     - 152.6 ps
+     - 130.9 ps
+
+Port by port, the hand-off tables are later at SS by 8.6 to 12.2 ps on
+``trk_ready``, ``jet_ready``, the tag outputs and ``cfg_rdata``, by 21.4 to
+30.2 ps on ``pf_out_data``, 24.4 to 29.7 ps on ``cfg_err``, 44.3 to 44.8 ps on
+``cfg_ack`` and 50.7 to 67.4 ps on ``pf_out_valid``, and at FF by about half
+as much. The setup and hold arcs of the inputs are the same in both models.
 
 
 Register port
@@ -534,9 +680,12 @@ the views are built. It fails when any of the following does not hold.
   that holds the block, each interface's worst setup and clock-to-output in
   the model agree within 2 ps with the block's own timing at the same corner.
   The block's figures come from OpenSTA on the final layout and its SPEF with
-  the func SDC, taken in the models' own terms (no driving cells, OCV, source
-  latency or external load), so any difference larger than rounding is a
-  fault of the model.
+  the func SDC, without driving cells, OCV and source latency, so any
+  difference larger than rounding is a fault of the model. The check sets the
+  output loads to zero only after the SDC's arrival query, where the setting
+  does not take effect (under Port timing). Its block figures therefore carry
+  the SDC's loads as the models do, and the check does not find the loads in
+  the models' arcs.
 * The netlist view is the signed-off database's own netlist without fill and
   taps, the GDS and SPEF views are the signed-off files, and the netlists of
   synthesis and of the layout have the abstract's signal pins.
@@ -558,7 +707,8 @@ Not checked
 * The models do not follow the slew of the chip's clock at the clock pins.
 * The chip's own merge of the macro layouts and its DRC and LVS with them.
 * The drop is analysed for the bump map listed under Power alone.
-* The output loads of the SDC (4 fF, and 10 fF on ``pf_out_*``) are not in the
-  block's output timing, because OpenSTA adds no ``set_load`` to a net with
-  SPEF parasitics. The sign-off timing reads the outputs in the same way, so
-  its output slack is likewise at zero external load.
+* The hand-off models' clock-to-output arcs contain the SDC's output loads
+  (under Timing models). The figures without them come from a model written
+  in session output-loads, which is not a hand-off view, and no chip-level
+  timing has been run with either model and a chip's own loads.
+* The output loads were read in func mode at SS and FF only.
