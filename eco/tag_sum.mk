@@ -89,4 +89,40 @@ $(TAG_SUM_DIR)/views/djt.lef: $(TAG_SUM_DIR)/views.sha256
 	$(call tag_sum_stage,views_$(word 2,$(VIEW_MODES)),VIEW_CORNER=$(word 1,$(VIEW_CORNERS)) VIEW_MODE=$(word 2,$(VIEW_MODES)) \
 	  $(OPENROAD) -log $(TAG_SUM_DIR)/views_$(word 2,$(VIEW_MODES)).log flow/views.tcl)
 
+# project checks on release 1.2's final layout and patched sources
+TAG_SUM_CHECKS := $(CHECKS_DIR)/djt_tag_sum
+TAG_SUM_FINAL  := $(TAG_SUM_DIR)/final.odb
+
+.PHONY: tag-sum-check-views tag-sum-check-floorplan tag-sum-check-clock-slew tag-sum-scan-shift tag-sum-vt-mix \
+        tag-sum-four-state tag-sum-latency-fault
+
+tag-sum-check-views: $(TAG_SUM_DIR)/views/djt.lef
+	@CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) scripts/check_views.sh signoff/djt_tag_sum.toml $(TAG_SUM_DIR)/views \
+	  $(TAG_SUM_CHECKS)/views
+
+# The change moves no cell, so release 1.1's floorplan database and chain list still describe the layout.
+tag-sum-check-floorplan: $(TAG_SUM_FINAL)
+	openroad -python -exit -no_splash scripts/check_floorplan.py --odb $(TAG_SUM_FINAL) --floorplan $(BUILD_DIR)/scan.odb \
+	  --chains $(BUILD_DIR)/scan_chains.txt
+
+tag-sum-check-clock-slew: $(TAG_SUM_FINAL)
+	@status=0; \
+	$(foreach corner,ss ff,$(foreach mode,$(CLOCK_SLEW_MODES),\
+	  { $(call clock_slew_run,$<,$(corner),$(mode),$(TAG_SUM_DIR)/clock_slew_$(corner)_$(firstword $(subst :, ,$(mode))).log); } \
+	  || status=1;)) \
+	exit $$status
+
+tag-sum-scan-shift: $(TAG_SUM_FINAL)
+	scripts/scan_shift.sh $(TAG_SUM_FINAL) $(BUILD_DIR)/scan_chains.txt $(TAG_SUM_CHECKS)/scan_shift
+
+tag-sum-vt-mix: $(TAG_SUM_FINAL)
+	CHECK_ODB=$(TAG_SUM_FINAL) $(OPENROAD_TCL) scripts/vt_mix.tcl
+
+tag-sum-four-state: $(TAG_SUM_SRC)/design.json
+	scripts/four_state.sh $(TAG_SUM_SRC) $(TAG_SUM_CHECKS)/four_state
+
+tag-sum-latency-fault: $(TAG_SUM_SRC)/design.json
+	@$(MAKE) --no-print-directory latency-fault DESIGN_JSON=$(TAG_SUM_SRC)/design.json LATENCY_BENCH=$(TAG_SUM_SRC)/tb/djt_tb.sv \
+	  LATENCY_DEFINES='-DDJT_CASES=\"$(TAG_SUM_SRC)/tests/cases/\"' LATENCY_FAULT_DIR=$(TAG_SUM_CHECKS)/latency_fault
+
 endif

@@ -61,7 +61,9 @@ vt-mix-fault:
 # The testbench is built with the jet-list read to tag word bound one cycle short, so the first tag word
 # must trip the assertion. The kit's SRAM model ORs a write into the old word, and the copy here writes
 # the whole word as the macro does.
-LATENCY_FAULT_DIR := $(CHECKS_DIR)/latency_fault
+LATENCY_FAULT_DIR ?= $(CHECKS_DIR)/latency_fault
+LATENCY_BENCH     ?= tb/djt_tb.sv
+LATENCY_DEFINES   ?=
 
 latency-fault:
 	rm -rf $(LATENCY_FAULT_DIR)
@@ -70,9 +72,9 @@ latency-fault:
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v > $(LATENCY_FAULT_DIR)/fakeram7_256x32.v
 	grep -q 'mem\[addr_in\] <= (wd_in);' $(LATENCY_FAULT_DIR)/fakeram7_256x32.v
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-	  -DDJT_TAG_LATENCY=6 --top-module djt_tb --Mdir $(LATENCY_FAULT_DIR)/obj -o bench \
+	  -DDJT_TAG_LATENCY=6 $(LATENCY_DEFINES) --top-module djt_tb --Mdir $(LATENCY_FAULT_DIR)/obj -o bench \
 	  tests/cases/kit_cells.v $(LATENCY_FAULT_DIR)/fakeram7_256x32.v macros/fakeregfile_64x64.v \
-	  $(RTL_FILES) tb/djt_tb.sv > $(LATENCY_FAULT_DIR)/build.log 2>&1
+	  $(RTL_FILES) $(LATENCY_BENCH) > $(LATENCY_FAULT_DIR)/build.log 2>&1
 	@if $(LATENCY_FAULT_DIR)/obj/bench +test=workload +period_ns=0.889 > $(LATENCY_FAULT_DIR)/simulation.log 2>&1; then \
 	  echo "latency fault: FAIL, the testbench passed with the bound at 6 cycles"; exit 1; \
 	elif grep -q "jet-list read to tag word took 7 cycles, bound 6" $(LATENCY_FAULT_DIR)/simulation.log; then \
