@@ -8,7 +8,10 @@ fixed as given in the table. R1 to R14 come from that review, and S1 and S2
 from a second review of the revised plan. T1 to T8 come from a third review,
 of the pass-through band and the power grid that replaced the first floorplan
 after run signoff-first-pass. Its reviewer recomputed the band, the pin pitch
-and the grid's drop with a resistor model of the straps. The last column names the testbench
+and the grid's drop with a resistor model of the straps. E1 to E10 come from a
+fourth review, of the tag word of release 1.2 and of its engineering change on
+the layout of release 1.1, whose reviewer had the requirements and the plan
+alone. The last column names the testbench
 run (``+test=NAME``), the check or the flow run (as named in the table of runs)
 that shows the fix, and whether it has passed.
 
@@ -235,6 +238,98 @@ that shows the fix, and whether it has passed.
      - low
      - The budget gives M5 and below 2 mV, and the wording is corrected.
      - signoff-band, ir check, passed.
+
+   * - E1
+     - A jet with one valid constituent of sig 10.0 (code 80) gives 80 in bits
+       25:18 in release 1.1 and 5 in release 1.2, which a decoder of release
+       1.1 reads as a max of 0.625. Nothing in the block tells the releases
+       apart.
+     - serious
+     - The ports and registers document gives the tag word of both releases
+       and says that no register tells them apart, so the chip must be told.
+       The integration notes list each release's views. An identity register
+       would need cells and is not part of the change.
+     - Documents only, no test.
+   * - E2
+     - The metal-only claim rests on a database rebuilt from release 1.1's
+       scripts. A rebuild that differs from the signed-off one would make the
+       change against another base, and the plan's premises (which inverter
+       drives which net) come from one build.
+     - serious
+     - The ECO script checks each premise on the database it starts from
+       (each pin still on its released net, the new net driven, no net left
+       without a load) and stops otherwise, and the plan script first checks
+       that the layout netlist matches release 1.1's synthesis at every other
+       register, macro and port input. No checksum of the released GDS is
+       kept, so a rebuild is trusted to repeat the release run.
+     - tag-sum-eco (premises held), sign-off frozen check against release
+       1.1's final database (base_layers, placement, clock_tree: 0 changes).
+   * - E3
+     - The goals (no cell added, at most 16 nets rerouted) also pass a larger
+       inverter, a Vt swap or a moved cell, and the plan's remedy of a larger
+       inverter in the same place cannot keep the placement, since the larger
+       inverters are wider.
+     - moderate
+     - The frozen table keeps base_layers, which fails on any changed master
+       or place and on changed fill, besides placement, clock_tree, ports,
+       pins, pin_order and outline. The plan's remedy is rewritten: a larger
+       inverter gives up the metal-only change and the base layers.
+     - signoff-tag-sum, frozen 7 of 7 and goals passed.
+   * - E4
+     - The plan gives no slack for the MIN_SUM compares at SS, whose sum
+       inverters take the new wire, and a metal-only change allows no SLVT
+       repair.
+     - moderate
+     - Measured. The worst pass bit (u_cut.tag[1]) reads 14.3 ps of setup at
+       SS against 14.4 ps in release 1.1, and its path starts at the jet pT,
+       not at sum. The tag bits 25:18 read 550.8 ps at SS.
+     - signoff-tag-sum, slack check passed.
+   * - E5
+     - Hold from the sum flip-flops to the tag flip-flops is not analysed, and
+       no hold cell may be added.
+     - moderate
+     - Measured. The worst of bits 25:18 reads 33.6 ps of hold at FF
+       (u_cut.tag[24] from u_reduce.sum[10]) against 31.3 ps from max in
+       release 1.1.
+     - signoff-tag-sum, slack check passed.
+   * - E6
+     - Access to the tag flip-flops' D pins may need neighbouring wires taken
+       up, which breaks the bound of 16 nets.
+     - moderate
+     - The 16 nets are routed in a session in which every other wire is an
+       obstruction (eco/route_nets.py), so no other wire moves. Antennas are
+       not judged on ASAP7.
+     - signoff-tag-sum, nets_rerouted 16, routing and DRC passed.
+   * - E7
+     - The patch leaves out the ports and registers document, the integration
+       notes and the re-issued views.
+     - moderate
+     - Both documents give release 1.2, and make tag-sum writes its GDS, LEF,
+       Liberty at SS and FF, netlist, SPEF and SDC.
+     - make check-views on both releases.
+   * - E8
+     - A mutant that ties bit 25 low survives every workload whose sums stay
+       under 2048, and the plan names no directed case.
+     - moderate
+     - The patched model tests sums of 2047 and 2048 and a jet whose sum / 16
+       differs from max, and the case generator stops unless every bit of the
+       field takes both values and differs from max somewhere. Bit 25 is set
+       in 16 mixed and 56 corner tag words.
+     - signoff-tag-sum: bench, gate-level runs, coverage and mutants passed.
+   * - E9
+     - If a max inverter fed the tag flip-flop alone, moving the D pin would
+       leave it dead.
+     - minor
+     - The ECO script counts each max net's loads after the move (8, 1, 1, 1,
+       8, 8, 1 and 1) and stops at zero.
+     - tag-sum-eco log.
+   * - E10
+     - Rounding down loses the low bits. A sum of 31 passes MIN_SUM = 24 but
+       reads 2.0 in the field.
+     - minor
+     - The ports and registers document states that a field value f stands
+       for 2f to 2f + 1.875. Rounding to nearest would need an adder.
+     - Documents only.
 
 The testbench has ten runs of the twelve that sign-off allows: workload,
 backpressure with seeds 1 and 2, regport, hold, reset_traffic, reset_transfer,

@@ -625,9 +625,35 @@ port slack and the models' arcs do not rest on the macro views.
 Hand-off views
 ==============
 
-``make gds views`` builds every view from the final routed database into
-``build/djt/``. The GDS and the netlist are the ones that sign-off's LVS and
-equivalence judged (``files.gds`` and ``files.odb`` in ``signoff/djt.toml``).
+``make gds views`` builds every view of release 1.1 from its final routed
+database into ``build/djt/``, and ``make tag-sum`` builds those of release 1.2
+into ``build/djt_tag_sum/``, with the same file names. The GDS and the netlist
+of each are the ones that sign-off's LVS and equivalence judged for that
+release (``files.gds`` and ``files.odb`` in ``signoff/djt.toml`` and
+``signoff/djt_tag_sum.toml``). A chip takes one set whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Release
+     - Tag word bits 25:18
+     - Views
+   * - 1.1
+     - max
+     - ``build/djt/final.gds``, ``build/djt/views/``
+   * - 1.2
+     - sum bits 11:4
+     - ``build/djt_tag_sum/final.gds``, ``build/djt_tag_sum/views/``
+
+Release 1.2 changes no cell, port, pin shape or clock-tree cell, so the two
+abstracts and pin orders are equal. The netlists differ in the D pins of the
+eight tag registers, the SPEF and GDS in the 16 rerouted nets, and the Liberty
+tables by at most 0.4 ps. The SDC views of the two releases may name another
+register of the same mean clock arrival as the reference pin of the port
+budgets. The block's own timing figures in these notes are those of release
+1.1. In ``make tag-sum-check-views`` of run eco-tag-sum, release 1.2's port
+figures lay within 0.4 ps of release 1.1's at every port and both corners.
 
 .. list-table::
    :header-rows: 1

@@ -207,6 +207,48 @@ given under Resets.
 CTRL.hold is 1 after a core reset, so both readies stay low until the host
 clears it.
 
+Tag word
+--------
+
+``tag_word`` carries one jet's result. Release 1.2 changes bits 25:18 alone,
+from the largest significance among the jet's valid constituents to its
+significance sum divided by 16 and rounded down. Both quantities are defined
+under Reduction and cut network in the Currant-DJT plan, where sig has an LSB
+of 1/8. A field value f of release 1.2 therefore stands for a sum from 2f to
+2f + 1.875 in significance, and reaches 255 at the largest sum of 4080.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Bits
+     - Release 1.1
+     - Release 1.2
+   * - 7:0
+     - pass bit of working point k in bit k
+     - pass bit of working point k in bit k
+   * - 12:8
+     - n_disp
+     - n_disp
+   * - 17:13
+     - n_prompt
+     - n_prompt
+   * - 25:18
+     - max, sig of the largest valid constituent (LSB 1/8)
+     - sum bits 11:4, the sum of sig over valid constituents divided by 16
+       (LSB 2)
+   * - 29:26
+     - jet index within its region
+     - jet index within its region
+   * - 31:30
+     - region number, bits 1:0
+     - region number, bits 1:0
+
+MIN_MAX still selects on max in release 1.2, so the working points and every
+register are the same in both releases. The block has no register that tells
+the releases apart, so the chip must be told which release it carries. The
+integration notes list the views of each.
+
 Tag latency
 -----------
 

@@ -1195,15 +1195,19 @@ changes stand as one patch, which the build applies to a copy of the sources.
 The patched RTL is synthesised on its own, and its netlist is compared with
 release 1.1's synthesis register by register to find what changed.
 
-In the routed netlist of release 1.1, tag register bits 18 to 25
-(``u_cut.tag``) take their D inputs straight from the nets that carry max
-0 to 7 in true polarity, each the output of an inverter after the QN pin of
-a ``u_reduce.maximum`` flip-flop. Bits 4 to 11 of sum are available the same
-way, at the inverters after the ``u_reduce.sum`` flip-flops that also drive the
-MIN_SUM compares. The patched design needs only the eight D pins moved from
-the max nets to the sum nets of the same polarity. The max nets keep their
-compare loads, so no cell becomes dead, and the change is made in metal
-alone.
+The plan of the change is computed from the netlists. A script simulates the
+synthesis of each release and the routed netlist of release 1.1 on the same
+256 random words, with each register, macro and clock-gate output and each
+input port taking one word by name, and compares the inputs of every register,
+macro and output port. Eight inputs change, the D pins of tag register bits
+18 to 25 (``u_cut.tag``), and the routed netlist agrees with release 1.1's
+synthesis at the other 14,598 (scan pins and scan outputs aside). For each
+changed pin the script looks for a net of the routed netlist that already
+carries the new function. Each has exactly one, the output of the inverter
+after the QN pin of a ``u_reduce.sum`` flip-flop, which also drives the MIN_SUM
+compares. The D pins leave the max nets, the outputs of the inverters after
+``u_reduce.maximum``, which keep their compare loads, so no cell becomes dead.
+The change is therefore made in metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -1218,14 +1222,23 @@ alone.
    * - kept as in release 1.1
      - ports, pin shapes and order, outline, clock tree, placement, and the
        cells and fill of the base layers
-   * - new wire
-     - 26 to 35 µm from each sum inverter to its tag register
+   * - distance from each sum inverter to its tag register
+     - 16.5 to 35.7 µm
+
+The ECO script checks each premise on the database before it changes it: the
+pin is still on its released net, the new net has a driver, and the released
+net keeps at least one load. The max nets keep 8 loads (bits 0, 4 and 5) or 1
+(the others). A detailed route of the whole database takes up and redraws
+standing wires around the changed nets, so the 16 nets are routed in a session
+of their own, in which every other wire is a routing obstruction and its
+instance pins are left unconnected. Their new wires are then copied into the
+database, where no other wire moves.
 
 The eight sum inverters are INVx1 cells that already drive eight compare
-inputs each, so the added wire slows the MIN_SUM compares. If sign-off timing
-of the changed layout misses, the first remedy is a larger inverter in the
-same place, which gives up the metal-only change but keeps the placement and
-adds no cell.
+inputs each, so the new wire slows the MIN_SUM compares. Should sign-off
+timing of the changed layout miss, a larger inverter would be the first
+remedy. The larger inverters are wider than INVx1, so that would move the fill
+beside each one and give up both the metal-only change and the base layers.
 
 The sign-off configuration of release 1.2 holds the same locked limits as
 release 1.1, takes the patched synthesis for equivalence, and compares the

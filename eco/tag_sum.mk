@@ -31,6 +31,23 @@ tag-sum-synth: $(TAG_SUM_SRC)/design.json
 $(TAG_SUM_DIR)/synth.v: $(TAG_SUM_SRC)/design.json FORCE
 	@$(MAKE) --no-print-directory synth BUILD_DIR=$(TAG_SUM_DIR) DESIGN_JSON=$(TAG_SUM_SRC)/design.json
 
+# The plan script must refuse a layout that is not the released synthesis: here the patched synthesis stands in
+# for release 1.1's, so the layout differs from it at the eight tag inputs.
+.PHONY: tag-sum-plan-fault
+
+tag-sum-plan-fault: $(TAG_SUM_DIR)/synth.v $(BUILD_DIR)/final.odb
+	@mkdir -p $(TAG_SUM_CHECKS)
+	@if python3 eco/plan_change.py --before $(TAG_SUM_DIR)/synth.v --after $(TAG_SUM_DIR)/synth.v \
+	  --layout $(BUILD_DIR)/final.v --liberty $(SLOW_LIBS) $(MACRO_LIBS) --out $(TAG_SUM_CHECKS)/plan_fault.tsv \
+	  > $(TAG_SUM_CHECKS)/plan_fault.log 2>&1; then \
+	  echo "plan fault: FAIL, the plan accepted a layout that differs from its released synthesis"; exit 1; \
+	elif grep -q "^plan: 8 inputs of the layout differ from the released synthesis" $(TAG_SUM_CHECKS)/plan_fault.log; then \
+	  grep "^plan: 8 inputs" $(TAG_SUM_CHECKS)/plan_fault.log; \
+	  echo "plan fault: PASS, the plan refused the layout as it should"; \
+	else \
+	  tail -3 $(TAG_SUM_CHECKS)/plan_fault.log; echo "plan fault: FAIL, the plan stopped for another reason"; exit 1; \
+	fi
+
 # A stage of the change runs with the build folder of release 1.2, and reads release 1.1's from BASE_DIR.
 define tag_sum_stage
 @echo "tag_sum $(1): started"

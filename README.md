@@ -24,16 +24,23 @@ by unit.
 
 ## Status
 
-Release 1.1, signed off. The RTL is frozen at TRACK_DEPTH 72, with the outline
-fixed at 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Run
-signoff-split is `make signoff SIGNOFF_ARGS=--record` on a fresh clone, whose
-ECO stages were started three times as its record says; `signoff run` on its
-layout gives SIGNOFF PASS for djt in both modes (27 checks passed), and
-`make signoff` printed "15 passed, 0 failed" for the project's own checks. The
-lock had nothing to compare in that clone; `signoff run --only lock` beside
-the locked limits passes, as it does in CI.
-`signoff/pending` is empty. Release 1.0 (run signoff-band) missed the slew
-limit at SS on one net; the `eco_route` stage now splits such nets.
+| Release | Tag word bits 25:18 | Status |
+|---|---|---|
+| 1.1 | max | Signed off. Run signoff-tag-sum rebuilt it from a clean checkout with SIGNOFF PASS for djt. |
+| 1.2 | sum bits 11:4 | Signed off. An engineering change in metal alone on release 1.1's final database; run signoff-tag-sum gives SIGNOFF PASS for djt_tag_sum. |
+
+The RTL of release 1.1 is frozen at TRACK_DEPTH 72, with the outline fixed at
+193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Release 1.2
+is the patch `eco/tag_sum.patch` on a copy of the sources and the scripts in
+`eco/` on release 1.1's final database, and its sign-off configuration
+`signoff/djt_tag_sum.toml` holds the same locked limits. Run signoff-tag-sum is
+`make signoff SIGNOFF_ARGS=--record` in one invocation on a fresh clone beside
+the locked limits. It printed SIGNOFF PASS for both levels and "FIXME passed,
+0 failed" for the project's own checks on both layouts. `signoff/pending` is
+empty.
+
+The targets below are the specification's, and both releases meet them with
+the same figures except where a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,6 +63,17 @@ limit at SS on one net; the `eco_route` stage now splits such nets.
 | Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs, 100% lines and branches, 29 of 30 and 20 of 20; gate-level runs pass on both netlists | signoff-split |
 | Equivalence, crossings, grid, macros, power | sign-off checks | pass; 47.7 mW in the workload | signoff-split |
 | Hand-off views | read back by tools, held to the block | pass, with each fault test failing as it should | signoff-split, `make check-views` |
+
+Release 1.2's own targets are goals in its sign-off configuration, set from
+the plan of the change (Currant-DJT plan, Engineering change for release 1.2).
+
+| Target of the change | Goal | Measured | Run |
+|---|---|---|---|
+| Cells added | 0 | 0, and 0 removed, resized or moved | signoff-tag-sum |
+| Nets rerouted | at most 16 | 16 | signoff-tag-sum |
+| Frozen since release 1.1 | ports, pins, pin order, outline, clock tree, placement, base layers | 0 changes in each | signoff-tag-sum |
+| Setup at SS, hold at FF | slack ≥ 0 | +2.3 ps and +2.5 ps, as in release 1.1; tag bits 25:18 at 550.8 ps and 33.6 ps | signoff-tag-sum |
+| Slew, IR drop, DRC, LVS | as release 1.1 | worst slew 298.3 ps, VDD 1.68% and VSS 1.02%, 0 markers, LVS passes | signoff-tag-sum |
 
 The runs are listed in `runs/runs.rst`, each with a short record; run
 signoff-split has `runs/signoff_split.rst`. The figures of the SRAM paths rest
@@ -104,6 +122,21 @@ slew margin, the drivers of nets over 310 ps and the cells of every path under
 2 ps of setup at SS; SLVT or RVT for the leaf or branch clock buffers of port
 registers near the edge of their window; RVT for one buffer, inverter or hold
 cell a pass on each path under 1 ps of hold at FF whose setup slack allows it.
+Release 1.2 is built into `build/djt_tag_sum/` from release 1.1's final
+database:
+
+    make tag-sum
+
+`make tag-sum-source` copies the sources to `build/djt_tag_sum/src/` and
+applies `eco/tag_sum.patch`, which also changes the copy's design description,
+and the patched RTL is synthesised with release 1.1's script.
+`eco/plan_change.py` compares the two syntheses and release 1.1's layout
+netlist and writes the plan: the register inputs that change and the nets of
+the layout that already carry their new functions. `eco/tag_sum.tcl` moves the
+pins on release 1.1's final database, `eco/route_nets.py` routes the changed
+nets with every other wire held, and release 1.1's finish, GDS and view scripts
+complete the database.
+
 The whole sign-off, which takes about three hours on eight threads:
 
     make signoff
@@ -114,16 +147,24 @@ the routed layout: floorplan and scan targets, clock slew at every clock-tree
 pin at SS and FF in both modes (`make check-clock-slew`), scan shift, Vt mix
 and hold buffers, the four-state simulation and the latency assertion, each
 with its fault test. It fails unless the verdict is SIGNOFF PASS and every
-check passes. `make signoff SIGNOFF_ARGS=--record` also writes
+check passes. It then builds release 1.2 (`make tag-sum`), runs `signoff run
+signoff/djt_tag_sum.toml` and the same project checks on its layout and its
+patched sources. `make signoff SIGNOFF_ARGS=--record` also writes
 `runs/signoff.csv`. `make bumps` writes the assumed bump pads of the IR
 analysis into `signoff/djt_bumps.toml` from the power grid.
 
 ## Hand-off views
 
-`make views` writes them into `build/djt/views/` from the final database, and
-`make check-views` reads each back with OpenROAD and KLayout and holds it to
-the block and the plan. The integration notes (`doc/integration.rst`) describe
-them.
+`make views` writes release 1.1's views into `build/djt/views/` from its final
+database, and `make tag-sum` writes release 1.2's into
+`build/djt_tag_sum/views/`, with its GDS in `build/djt_tag_sum/final.gds`. The
+two sets have the same names, LEF and pin order. They differ in the netlist
+(the eight tag register D pins), the SPEF and the GDS, by at most 0.4 ps in
+the Liberty tables, and in the register that the SDC views name as the
+reference pin of the port budgets. `make
+check-views` and `make tag-sum-check-views` read each set back with OpenROAD
+and KLayout and hold it to its block and the plan. The integration notes
+(`doc/integration.rst`) describe them.
 
 | View | File |
 |---|---|
@@ -139,7 +180,8 @@ them.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, top `djt` |
+| `rtl/` | SystemVerilog RTL of release 1.1, one module per file, top `djt` |
+| `eco/` | release 1.2: the patch, the plan script, the ECO and routing scripts, make rules |
 | `macros/` | simulation model of the jet-list regfile macro |
 | `model/` | bit-exact reference model and its tests |
 | `tests/cases/` | generated test cases and their generator |
