@@ -276,6 +276,25 @@ macros, and area is their area in µm².
      -
      - 0
      - 7,683
+   * - route-all-trial
+     - release 1.2, detailed route of the whole database
+     - 55,633
+     -
+     -
+     -
+     -
+     - stopped (DRT-1231)
+     -
+   * - eco-tag-sum
+     - release 1.2, 8 pins moved and 16 nets routed, sign-off verdict FAIL on
+       record alone
+     - 55,633
+     - +2.3
+     - 0.0
+     - +2.5
+     -
+     - 0
+     - 7,683
 
 The records:
 
@@ -296,6 +315,9 @@ The records:
 * `Release sign-off run <signoff_band.rst>`_ (signoff-band)
 * `Net split on the routed layout and sign-off <signoff_split.rst>`_
   (eco-split-incremental, signoff-split)
+* `Release 1.2: tag word change in metal alone <eco_tag_sum.rst>`_
+  (route-all-trial, eco-tag-sum)
+* `Output loads at the ports <output_loads.rst>`_ (session output-loads)
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in
 run signoff-split, against which later runs are compared.
