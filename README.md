@@ -100,7 +100,10 @@ fault test (`make latency-fault`), the flow through placement
 (`make ci-place`), `signoff run --early` on the placed database, the
 floorplan and scan check (`make check-floorplan`) with its own fault test
 (`make check-floorplan-fault`), the scan shift simulation (`make scan-shift`)
-and the threshold-voltage mix (`make vt-mix`). Each project check has a fault
+and the threshold-voltage mix (`make vt-mix`). Beside these it makes release
+1.2's patched copy, runs `signoff run signoff/djt_tag_sum.toml --only
+lock,design,bench,mutants,coverage` on it, synthesises it and runs `signoff
+run --early` on that synthesis. Each project check has a fault
 target (`four-state-fault`, `latency-fault`, `scan-shift-fault`,
 `vt-mix-fault`, `check-clock-slew-fault`, `check-views-fault`) that passes
 only when the check fails on a bad input.
