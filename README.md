@@ -105,8 +105,8 @@ and the threshold-voltage mix (`make vt-mix`). Beside these it makes release
 lock,design,bench,mutants,coverage` on it, synthesises it and runs `signoff
 run --early` on that synthesis. Each project check has a fault
 target (`four-state-fault`, `latency-fault`, `scan-shift-fault`,
-`vt-mix-fault`, `check-clock-slew-fault`, `check-views-fault`) that passes
-only when the check fails on a bad input.
+`vt-mix-fault`, `check-clock-slew-fault`, `check-views-fault`,
+`tag-sum-plan-fault`) that passes only when the check fails on a bad input.
 
 The flow, stage by stage, into `build/djt/`:
 
