@@ -1,13 +1,15 @@
-==========================================
+===========================================
 Release 1.2: tag word change in metal alone
-==========================================
+===========================================
 
 Release 1.2 puts bits 11:4 of the significance sum into bits 25:18 of the tag
 word, in place of max. It is made on release 1.1's signed-off database
 (``build/djt/final.odb``) by the ``tag-sum`` targets, with the RTL, model,
 case and testbench changes in ``eco/tag_sum.patch``. Run eco-tag-sum built it
-in the working tree on the release 1.1 database of run signoff-split, and run
-signoff-tag-sum (below) built both releases from a clean checkout.
+in the working tree on the release 1.1 database of run signoff-split. Run
+signoff-tag-sum was ``make signoff SIGNOFF_ARGS=--record`` in the same tree at
+7de7783, and signed off both releases. Run clean-tag-sum, the same command on a
+fresh clone, did not reach sign-off (see Clean run).
 
 Plan
 ====
@@ -126,7 +128,21 @@ differs from its released synthesis at the eight tag inputs.
      - 0, passed, passed
 
 The worst setup and hold endpoints of the block are the same as in release
-1.1. The own checks on the new layout passed: floorplan and scan 20 of 20, Vt
+1.1.
+
+Run signoff-tag-sum rebuilt nothing of release 1.1 but its eco stage, whose
+new report line reads WNS +2.3 ps (it had printed −885.1 ps), and which wrote
+the same eco.odb byte for byte. It printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS djt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS djt_tag_sum: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``record`` is not applicable in a run with ``--record``, which wrote release
+1.2's rows into ``runs/signoff.csv``. The sign-off slack of the two releases
+differs by at most 0.4 ps in any mode and corner (hold in shift mode at SS
++10.9 ps against +11.2 ps). The own checks on the new layout passed: floorplan and scan 20 of 20, Vt
 mix (SLVT 10.9%, hold buffers 6.56%), views, scan shift, clock slew, four-state
 and the latency fault on the patched testbench.
 
@@ -136,6 +152,60 @@ and the latency fault on the patched testbench.
    rerouted nets, coloured by layer, over the cells coloured by unit. The max
    nets run north to their compare loads in the cut network. Drawn by
    ``flow/unit_image.py`` from the final database of release 1.2.
+
+Clean run
+=========
+
+Run clean-tag-sum was ``make signoff SIGNOFF_ARGS=--record`` in one
+invocation on a fresh clone of 879da58, beside the locked limits, at eight
+threads. CI ran on the same machine during its first 22 minutes, which ended
+with the placement. It did not reach sign-off. Its stages repeated signoff-split's databases up to the
+placement (synth.v, floorplan.odb, pdn.odb, scan.odb and placed.odb
+byte-identical), but its cts.odb differed although the stage's log lines were
+the same, and from the global route on its figures differed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - signoff-split
+     - clean-tag-sum
+   * - global route, setup TNS at SS
+     - −4,177.4 ps
+     - −4,267.0 ps
+   * - global route repaired, setup WNS at SS
+     - −23.2 ps
+     - −31.0 ps
+   * - eco_route, nets split
+     - _06570_, net8637, net10279
+     - _06745_, net8663, net10279
+   * - ECO, SLVT swaps for setup
+     - 637
+     - 535
+
+On its layout the ECO stage found net place10053 at 339.4 ps, a net that the
+detailed route of eco_route had slowed after the split, and its SLVT twin left
+it at 337.3 ps, over the kit's 320 ps. The stage then stopped in OpenSTA, twice
+in a row, as its hold pass asked for the paths at FF:
+
+.. code-block:: text
+
+   eco: 535 cells on failing paths swapped to SLVT
+   stl_vector.h:1149: ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]: Assertion '__n < this->size()' failed.
+   Signal 6 received
+
+Three copies of the stage were tried on this layout, and each stopped in the
+same place: one with the timer's arrivals invalidated before each pass (which
+wrote release 1.1's eco.odb byte for byte on signoff-split's layout), one
+without the clock-tree cell swap that only this layout had, and one that
+listed any swap of the RVT cells whose SS and FF views differ in their arcs
+(there was none; the SLVT and LVT views agree). The cause was not found in
+this session. The steps that need no layout passed
+(four-state and latency fault on both releases). This stays open in
+``signoff/pending``: the base flow did not repeat exactly from a clean
+checkout, for a cause not found, and its ECO stage can stop in OpenSTA and can
+leave a net over the slew limit.
 
 Not checked
 ===========

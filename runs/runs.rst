@@ -295,6 +295,24 @@ macros, and area is their area in µm².
      -
      - 0
      - 7,683
+   * - clean-tag-sum
+     - release 1.1 from a fresh clone, stopped in the ECO stage
+     - 55,633
+     - −39.2
+     - −640.8
+     - −3.2
+     - 0
+     - 0
+     -
+   * - signoff-tag-sum
+     - both releases, sign-off verdicts PASS and PASS
+     - 55,633
+     - +2.3
+     - 0.0
+     - +2.5
+     -
+     - 0
+     - 7,683
 
 The records:
 
@@ -316,8 +334,9 @@ The records:
 * `Net split on the routed layout and sign-off <signoff_split.rst>`_
   (eco-split-incremental, signoff-split)
 * `Release 1.2: tag word change in metal alone <eco_tag_sum.rst>`_
-  (route-all-trial, eco-tag-sum)
+  (route-all-trial, eco-tag-sum, clean-tag-sum, signoff-tag-sum)
 * `Output loads at the ports <output_loads.rst>`_ (session output-loads)
 
-``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in
-run signoff-split, against which later runs are compared.
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote,
+for djt in runs signoff-split and signoff-tag-sum (the same figures) and for
+djt_tag_sum in run signoff-tag-sum. Later runs are compared with them.

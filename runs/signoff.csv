@@ -13,3 +13,17 @@ djt,setup_slack_ns,0.002306
 djt,synth_cells,47943
 djt,timed_endpoints,28172
 djt,wire_length_um,448189
+djt_tag_sum,bench_slot_cycles,160
+djt_tag_sum,cell_area_um2,7683.25
+djt_tag_sum,core_area_um2,18167.4
+djt_tag_sum,die_area_um2,18790.8
+djt_tag_sum,excepted_endpoints,328
+djt_tag_sum,exceptions,9
+djt_tag_sum,hold_slack_ns,0.002535
+djt_tag_sum,max_delays_ns,5.778
+djt_tag_sum,period_ns,0.889
+djt_tag_sum,power_mw,47.7497
+djt_tag_sum,setup_slack_ns,0.002306
+djt_tag_sum,synth_cells,47469
+djt_tag_sum,timed_endpoints,28172
+djt_tag_sum,wire_length_um,448319

@@ -26,18 +26,30 @@ by unit.
 
 | Release | Tag word bits 25:18 | Status |
 |---|---|---|
-| 1.1 | max | Signed off in run signoff-split (SIGNOFF PASS for djt). |
-| 1.2 | sum bits 11:4 | An engineering change in metal alone on release 1.1's final database. Run eco-tag-sum, in a working tree on release 1.1's database, passed every check of `signoff/djt_tag_sum.toml` but `record`, which had no row yet. The release run from a clean checkout (signoff-tag-sum) has not finished. |
+| 1.1 | max | Signed off: SIGNOFF PASS for djt in run signoff-split and again in run signoff-tag-sum. |
+| 1.2 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_tag_sum in run signoff-tag-sum. An engineering change in metal alone on release 1.1's final database. |
 
 The RTL of release 1.1 is frozen at TRACK_DEPTH 72, with the outline fixed at
 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Release 1.2
 is the patch `eco/tag_sum.patch` on a copy of the sources and the scripts in
 `eco/` on release 1.1's final database, and its sign-off configuration
-`signoff/djt_tag_sum.toml` holds the same locked limits. `signoff/pending` is
-empty.
+`signoff/djt_tag_sum.toml` holds the same locked limits.
 
-The targets below are the specification's, and both releases meet them with
-the same figures except where a row says otherwise.
+Run signoff-tag-sum is `make signoff SIGNOFF_ARGS=--record` at 7de7783 in the
+working tree, whose release 1.1 databases are those of run signoff-split (the
+eco stage, rerun for its new report line, wrote the same eco.odb byte for
+byte). It printed SIGNOFF PASS for djt (28 checks passed) and for djt_tag_sum
+(30 passed, the frozen check and the goals among them) and "24 passed, 0
+failed" for the project's checks on both layouts. The same command on a fresh
+clone (run clean-tag-sum) did not reach sign-off: its release 1.1 build
+differed from signoff-split's from the clock trees on, and release 1.1's eco
+stage stopped in OpenSTA. That item stays open in `signoff/pending`, with its
+cause not found (`runs/eco_tag_sum.rst`).
+
+The targets below are the specification's, with release 1.1's figures.
+Release 1.2 meets them with the same figures, except that its sign-off slack
+differs by up to 0.4 ps in some modes and corners (hold in shift mode at SS
++10.9 ps against +11.2 ps).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,11 +78,11 @@ the plan of the change (Currant-DJT plan, Engineering change for release 1.2).
 
 | Target of the change | Goal | Measured | Run |
 |---|---|---|---|
-| Cells added | 0 | 0, and 0 removed, resized or moved | eco-tag-sum |
-| Nets rerouted | at most 16 | 16 | eco-tag-sum |
-| Frozen since release 1.1 | ports, pins, pin order, outline, clock tree, placement, base layers | 0 changes in each | eco-tag-sum |
-| Setup at SS, hold at FF | slack ≥ 0 | +2.3 ps and +2.5 ps, as in release 1.1; tag bits 25:18 at 550.8 ps and 33.6 ps | eco-tag-sum |
-| Slew, IR drop, DRC, LVS | as release 1.1 | worst slew 298.3 ps at SS, VDD 1.68% and VSS 1.02%, 0 router and DRC markers, LVS passes | eco-tag-sum |
+| Cells added | 0 | 0, and 0 removed, resized or moved | signoff-tag-sum |
+| Nets rerouted | at most 16 | 16 | signoff-tag-sum |
+| Frozen since release 1.1 | ports, pins, pin order, outline, clock tree, placement, base layers | 0 changes in each | signoff-tag-sum |
+| Setup at SS, hold at FF | slack ≥ 0 | +2.3 ps and +2.5 ps, as in release 1.1; tag bits 25:18 at 550.8 ps and 33.6 ps | signoff-tag-sum |
+| Slew, IR drop, DRC, LVS | as release 1.1 | worst slew 298.3 ps at SS, VDD 1.68% and VSS 1.02%, 0 router and DRC markers, LVS passes | signoff-tag-sum |
 
 The runs are listed in `runs/runs.rst`, each with a short record; run
 signoff-split has `runs/signoff_split.rst`. The figures of the SRAM paths rest
