@@ -162,7 +162,13 @@ threads. CI ran on the same machine during its first 22 minutes, which ended
 with the placement. It did not reach sign-off. Its stages repeated signoff-split's databases up to the
 placement (synth.v, floorplan.odb, pdn.odb, scan.odb and placed.odb
 byte-identical), but its cts.odb differed although the stage's log lines were
-the same, and from the global route on its figures differed:
+the same. The DEF of the two clock-tree databases differs in one line, the
+orientation of one flip-flop (``u_tagfifo.gen_slot[3].slot_word[16]_reg``, S
+against FS). A second clean clone started later (run clean-tag-sum-2, at
+5ad41aa) differed from signoff-split's in the same way in another cell
+(``_56378_``, N against FN). The stage ends with ``detailed_placement`` and
+``optimize_mirroring``, which is the likely source, but this was not tested.
+From the global route on the figures of clean-tag-sum differed:
 
 .. list-table::
    :header-rows: 1
