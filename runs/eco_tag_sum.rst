@@ -213,6 +213,15 @@ this session. The steps that need no layout passed
 checkout, for a cause not found, and its ECO stage can stop in OpenSTA and can
 leave a net over the slew limit.
 
+Run clean-tag-sum-2, the same command on a fresh clone of 5ad41aa, differed
+from signoff-split after the clock trees in one cell's orientation only, and
+then repeated its figures: the global route (TNS −4,177.4 ps, repaired −23.2
+ps), the same three nets split by eco_route, 637 SLVT swaps, and the ECO's
++2.3 ps and +2.5 ps. It printed ``SIGNOFF PASS djt: 28 passed`` and passed
+the views, floorplan and clock-slew checks and their fault tests. Its release
+1.2 steps had not ended when this record was written, so the clean-checkout
+item stays open.
+
 Not checked
 ===========
 
