@@ -296,6 +296,10 @@ puts "eco: $data_swaps cells on failing paths swapped to SLVT"
 # whose worst setup slack keeps the guard, so that no setup path is broken. Other cells stay: the kit's RVT views
 # at SS and FF differ in their arcs for some (HAxp5, XOR2, XNOR2), and a trial that swapped any cell ended with a
 # broken timing graph (WNS -849 ps in one session, an assertion in OpenSTA in the next).
+# Delays are computed again from scratch first. On the layout of run clean-tag-sum, the first hold query after
+# its 535 SLVT swaps stopped in OpenSTA (Path::prevArc, an edge-table index out of range) every time; with this
+# line it completes there, and on run signoff-split's layout the stage writes the same eco.odb, byte for byte.
+sta::delays_invalid
 set hold_swaps 0
 foreach pass {1 2 3 4 5 6} {
   set paths [find_timing_paths -path_delay min -scenes ff -group_path_count $::env(ECO_PATHS) -endpoint_path_count 1 \
