@@ -121,3 +121,43 @@ check-views-fault: $(BUILD_DIR)/views/djt.lef
 	grep -qE "^check views: FAIL, $(word 1,$(VIEW_CORNERS)) .* over $(VIEWS_TOLERANCE_PS) ps$$" $(VIEWS_FAULT_DIR)/check.log \
 	  || { echo "check views fault: FAIL, the $(word 2,$(VIEW_CORNERS)) model passed as the $(word 1,$(VIEW_CORNERS)) one"; missed=1; }; \
 	[ $$missed = 0 ] && echo "check views fault: PASS, the check failed on each bad view as it should"
+
+# Digests of the released databases, GDS and views (runs/release_digest.txt, written from the builds of the
+# release runs). check-release tells whether a rebuild is the released layout of both releases.
+RELEASE_DIGEST := runs/release_digest.txt
+RELEASE_DIRS    = 1.1=$(BUILD_DIR) 1.2=$(TAG_SUM_DIR)
+
+.PHONY: release-digest check-release check-release-fault
+
+release-digest:
+	scripts/release_digest.py write $(RELEASE_DIGEST) $(RELEASE_DIRS)
+
+check-release:
+	scripts/release_digest.py check $(RELEASE_DIGEST) $(RELEASE_DIRS)
+
+# A copy of release 1.1's build whose GDS has other header dates, which the digest leaves out, and whose pin
+# list lacks its last line, is checked against the digests of the build itself: the check must fail on the pin
+# list alone.
+check-release-fault:
+	rm -rf $(CHECKS_DIR)/release_fault
+	mkdir -p $(CHECKS_DIR)/release_fault/views
+	scripts/release_digest.py write $(CHECKS_DIR)/release_fault.txt 1.1=$(BUILD_DIR)
+	ln -s $(abspath $(BUILD_DIR))/final.odb $(CHECKS_DIR)/release_fault/final.odb
+	for view in $(BUILD_DIR)/views/*; do ln -s $(abspath $(BUILD_DIR))/views/$$(basename $$view) $(CHECKS_DIR)/release_fault/views/; done
+	rm $(CHECKS_DIR)/release_fault/views/djt.pins
+	sed '$$d' $(BUILD_DIR)/views/djt.pins > $(CHECKS_DIR)/release_fault/views/djt.pins
+	python3 -c 'import sys; d = bytearray(open(sys.argv[1], "rb").read()); d[10:14] = b"\x07\xd0\x00\x01"; \
+	  open(sys.argv[2], "wb").write(d)' $(BUILD_DIR)/final.gds $(CHECKS_DIR)/release_fault/final.gds
+	! cmp -s $(BUILD_DIR)/final.gds $(CHECKS_DIR)/release_fault/final.gds
+	@scripts/release_digest.py check $(CHECKS_DIR)/release_fault.txt 1.1=$(CHECKS_DIR)/release_fault \
+	  > $(CHECKS_DIR)/release_fault/check.log 2>&1; \
+	status=$$?; \
+	grep FAIL $(CHECKS_DIR)/release_fault/check.log; \
+	if [ $$status = 0 ]; then \
+	  echo "release fault: FAIL, the check passed with a pin list one line short"; exit 1; \
+	elif [ "$$(grep -c ' FAIL ' $(CHECKS_DIR)/release_fault/check.log)" = 1 ] \
+	  && grep -q 'FAIL 1.1 views/djt.pins:' $(CHECKS_DIR)/release_fault/check.log; then \
+	  echo "release fault: PASS, the check failed on the pin list alone, and the GDS's dates were left out"; \
+	else \
+	  echo "release fault: FAIL, the check failed for another reason"; exit 1; \
+	fi
