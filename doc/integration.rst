@@ -655,6 +655,15 @@ budgets. The block's own timing figures in these notes are those of release
 1.1. In ``make tag-sum-check-views`` of run eco-tag-sum, release 1.2's port
 figures lay within 0.4 ps of release 1.1's at every port and both corners.
 
+``runs/release_digest.txt`` holds the SHA-256 digest of each release's final
+database, GDS and views as signed off (release 1.1 from run signoff-split,
+release 1.2 from run signoff-tag-sum). The GDS is hashed without the dates in
+its library and structure headers and the SPEF without its ``*DATE`` line.
+``make check-release`` compares a build with them, file by file. A rebuild
+from the sources can differ from the release and still sign off (record
+Release 1.2: tag word change in metal alone, section Clean run), so a chip
+should take the set whose digests match.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 46 30

@@ -8,8 +8,9 @@ word, in place of max. It is made on release 1.1's signed-off database
 case and testbench changes in ``eco/tag_sum.patch``. Run eco-tag-sum built it
 in the working tree on the release 1.1 database of run signoff-split. Run
 signoff-tag-sum was ``make signoff SIGNOFF_ARGS=--record`` in the same tree at
-7de7783, and signed off both releases. Run clean-tag-sum, the same command on a
-fresh clone, did not reach sign-off (see Clean run).
+7de7783, and signed off both releases. Run clean-tag-sum-3, the same command
+on a fresh clone of e1e08dc, signed off both releases on a rebuild of release
+1.1 that differs from signoff-split's (see Clean run).
 
 Plan
 ====
@@ -156,76 +157,134 @@ and the latency fault on the patched testbench.
 Clean run
 =========
 
-Run clean-tag-sum was ``make signoff SIGNOFF_ARGS=--record`` in one
-invocation on a fresh clone of 879da58, beside the locked limits, at eight
-threads. CI ran on the same machine during its first 22 minutes, which ended
-with the placement. It did not reach sign-off. Its stages repeated signoff-split's databases up to the
-placement (synth.v, floorplan.odb, pdn.odb, scan.odb and placed.odb
-byte-identical), but its cts.odb differed although the stage's log lines were
-the same. The DEF of the two clock-tree databases differs in one line, the
-orientation of one flip-flop (``u_tagfifo.gen_slot[3].slot_word[16]_reg``, S
-against FS). A second clean clone started later (run clean-tag-sum-2, at
-5ad41aa) differed from signoff-split's in the same way in another cell
-(``_56378_``, N against FN). The stage ends with ``detailed_placement`` and
-``optimize_mirroring``, which is the likely source, but this was not tested.
-From the global route on the figures of clean-tag-sum differed:
+``make signoff`` was run on fresh clones of main, each beside the locked
+limits, with an empty HOME and at eight threads. Other work ran on the
+machine beside each of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 17 9 44 30
 
-   * - Figure
-     - signoff-split
-     - clean-tag-sum
-   * - global route, setup TNS at SS
-     - −4,177.4 ps
-     - −4,267.0 ps
-   * - global route repaired, setup WNS at SS
-     - −23.2 ps
-     - −31.0 ps
-   * - eco_route, nets split
-     - _06570_, net8637, net10279
-     - _06745_, net8663, net10279
-   * - ECO, SLVT swaps for setup
-     - 637
-     - 535
+   * - Run
+     - Commit
+     - Release 1.1 build, against signoff-split's
+     - Outcome
+   * - clean-tag-sum
+     - 879da58
+     - the same up to placed.odb; cts.odb with one flip-flop mirrored
+       (``u_tagfifo.gen_slot[3].slot_word[16]_reg``, FS against S), and
+       another layout from then on (global route TNS −4,267.0 ps against
+       −4,177.4 ps; eco_route split ``_06745_``, ``net8663`` and
+       ``net10279``)
+     - release 1.1's eco stage stopped in OpenSTA; no verdict (continued as
+       clean-tag-sum-eco-fix below)
+   * - clean-tag-sum-2
+     - 5ad41aa
+     - cts.odb with one cell mirrored (``_56378_``, FN against N), which a
+       later stage turned back: its final DEF, GDS and every view equal the
+       release's (``make check-release``: only final.odb differs)
+     - SIGNOFF PASS djt (28 passed) and djt_tag_sum (30 passed); the session
+       stopped before its last six project checks, which were then run by
+       hand in the same clone and passed
+   * - clean-tag-sum-3
+     - e1e08dc
+     - placed.odb with one flip-flop mirrored
+       (``u_store.gen_bank[0].gen_beat[4].even_value[7]_reg``, FS against
+       S), and another layout from then on
+     - SIGNOFF PASS djt (29 passed) and djt_tag_sum (31 passed), and "24
+       passed, 0 failed" for the project's checks on both layouts, in 3 h 49
+       min
+   * - clean-tag-sum-4
+     - 5b52e6f
+     - the same up to placed.odb; cts.odb with clean-tag-sum's mirrored
+       flip-flop
+     - stopped by hand in its route stage, to leave the machine to the
+       record and CI
 
-On its layout the ECO stage found net place10053 at 339.4 ps, a net that the
-detailed route of eco_route had slowed after the split, and its SLVT twin left
-it at 337.3 ps, over the kit's 320 ps. The stage then stopped in OpenSTA, twice
-in a row, as its hold pass asked for the paths at FF:
+The steps and verdicts of clean-tag-sum-3 are copied in
+``runs/clean_tag_sum_3.txt``.
 
-.. code-block:: text
+So a clean checkout does not always rebuild release 1.1's layout. In each run
+the databases split at ``optimize_mirroring``, the last step of the place
+stage (clean-tag-sum-3) or of the clock-tree stage (the others). The log lines
+before it are the same, and the step's own report differs by one instance:
+15,592 cells mirrored at placement in clean-tag-sum-3 against 15,593 in
+signoff-split, and 19,711 (clean-tag-sum, clean-tag-sum-4) or 19,713
+(clean-tag-sum-2) in the clock-tree stage against 19,712. The step was rerun
+in sessions of their own (session mirror-probe): each read signoff-split's
+placed.odb or cts.odb, set every mirrored cell back to its row's orientation
+at the same place, which gave the stage's "HPWL before" to the 0.1 µm, and ran
+``optimize_mirroring``. Three such sessions on placed.odb wrote the same DEF,
+which is clean-tag-sum-3's placement to the line and differs from
+signoff-split's in its mirrored flip-flop. On cts.odb the session's DEF is
+clean-tag-sum-2's clock-tree placement to the line. So the step gives one
+result when it runs alone, and another at times inside a stage; what in the
+stage's state moves it was not found. Running it in a session of its own in
+the stages may make the flow repeat, but that was not tried in the flow: it
+would change release 1.1's placement (one flip-flop at least), which is
+frozen. This stays in ``signoff/pending``.
 
-   eco: 535 cells on failing paths swapped to SLVT
-   stl_vector.h:1149: ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]: Assertion '__n < this->size()' failed.
-   Signal 6 received
+A layout that differs can still sign off. Run clean-tag-sum-3's release 1.1
+split two nets in eco_route (``_06570_`` and ``net8637``) and swapped 591
+cells to SLVT, against three and 637 in signoff-split. Its sign-off read setup
++4.6 ps at SS and hold +3.2 ps at FF, worst slew 315.9 ps at FF (limit 320),
+clock slew 54.8 ps at SS and 54.4 ps at FF in the project's check, IR drop
+1.68% and 1.02%, SLVT 10.8% of 55,636 cells, hold buffers 6.56% and 47.75 mW.
+Its ``record`` item compared these figures with ``runs/signoff.csv`` and
+passed. Release 1.2 was built on it with the same plan (the same 8 pins to the
+same nets): frozen 7 of 7 with 0 changes, 0 cells added, 16 nets rerouted,
+setup +4.6 ps and hold +3.2 ps. Of the release digests, only the two LEF
+views and the two pin lists match its build (``make check-release``): it is
+another layout, signed off, and not the released one. The released layout is
+signoff-split's.
 
-Three copies of the stage were tried on this layout, and each stopped in the
-same place: one with the timer's arrivals invalidated before each pass (which
-wrote release 1.1's eco.odb byte for byte on signoff-split's layout), one
-without the clock-tree cell swap that only this layout had, and one that
-listed any swap of the RVT cells whose SS and FF views differ in their arcs
-(there was none; the SLVT and LVT views agree). The cause was not found in
-this session. The steps that need no layout passed
-(four-state and latency fault on both releases). This stays open in
-``signoff/pending``: the base flow did not repeat exactly from a clean
-checkout, for a cause not found, and its ECO stage can stop in OpenSTA and can
-leave a net over the slew limit.
+On clean-tag-sum's layout two faults of the ECO stages showed, and both are
+fixed in 5b52e6f:
 
-Run clean-tag-sum-2, the same command on a fresh clone of 5ad41aa, differed
-from signoff-split after the clock trees in one cell's orientation only, and
-then repeated its figures: the global route (TNS −4,177.4 ps, repaired −23.2
-ps), the same three nets split by eco_route, 637 SLVT swaps, and the ECO's
-+2.3 ps and +2.5 ps. It printed ``SIGNOFF PASS djt: 28 passed`` and passed
-the views, floorplan and clock-slew checks and their fault tests. Its release
-1.2 steps had not ended when this record was written, so the clean-checkout
-item stays open.
+* The eco stage stopped in OpenSTA at its first hold query after the SLVT
+  swaps, in every session and at four threads too:
+
+  .. code-block:: text
+
+     eco: 535 cells on failing paths swapped to SLVT
+     stl_vector.h:1149: ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]: Assertion '__n < this->size()' failed.
+     sta::Path::prevArc ... sta::PathExpanded::expand ... sta::Properties::getProperty(sta::PathEnd*, ...)
+
+  Invalidating the arrivals before each pass, leaving out the clock-tree
+  swap, and a listing of RVT cells whose SS and FF views differ in their arcs
+  (none was swapped; the SLVT and LVT views agree) did not avoid it. With
+  the delays invalidated (``sta::delays_invalid``) before the hold passes,
+  the stage completed (session eco-crash-probe: setup +2.3 ps, hold +0.1 ps
+  at FF in its own report); ``sta::network_changed`` lost the constraints.
+  ``flow/eco.tcl`` now calls it there.
+* Net ``net10052`` (driver ``place10053``) read under the split limit before
+  eco_route's detailed route and 339.4 ps after it, and its SLVT twin left it
+  at 337.3 ps, over the kit's 320 ps. ``flow/eco_route.tcl`` now extracts the
+  routed database again and splits a net still over 315 ps in a second
+  round.
+
+Run clean-tag-sum-eco-fix continued clean-tag-sum's clone from its routed
+database with these two stages at four threads: the second round split
+``net10052`` (79 loads, 40 to the new buffer) and routed with 0 violations,
+and the eco stage swapped 525 cells to SLVT (setup +2.9 ps, hold +0.3 ps at
+FF in its report). ``signoff run signoff/djt.toml`` on it printed ``SIGNOFF
+PASS djt: 29 passed``: setup +2.9 ps, hold +0.3 ps, worst slew 283.9 ps at
+FF, IR drop 1.68% and 1.02%, and ``make vt-mix`` on its final database read
+SLVT 10.6% of 55,640 cells and hold buffers 6.56%. Its release 1.2 and the
+other project checks were not run on it.
+
+On signoff-split's layout both stages, rerun in the working tree at eight
+threads, wrote eco_routed.odb and eco.odb byte for byte as before (the second
+round found no net to split), so the release is unchanged, and so are the
+records of runs signoff-split and signoff-tag-sum.
 
 Not checked
 ===========
 
-No checksum of release 1.1's GDS is kept, so the change rests on the rebuild
-of release 1.1 repeating run signoff-split, which it did in run
-signoff-tag-sum. Antennas are not judged on ASAP7. The block has no register
-that tells the releases apart.
+``runs/release_digest.txt`` holds the digests of both releases' databases,
+GDS and views as signed off in the working tree (release 1.1 from run
+signoff-split, release 1.2 from run signoff-tag-sum), and ``make
+check-release`` compares a build with them. A clean checkout need not rebuild
+that release 1.1 (see Clean run), and release 1.2 is made on whatever release
+1.1 the build holds. Antennas are not judged on ASAP7. The block has no
+register that tells the releases apart.

@@ -313,6 +313,35 @@ macros, and area is their area in µm².
      -
      - 0
      - 7,683
+   * - clean-tag-sum-2
+     - both releases from a fresh clone, sign-off verdicts PASS and PASS
+     - 55,633
+     - +2.3
+     - 0.0
+     - +2.5
+     -
+     - 0
+     - 7,683
+   * - clean-tag-sum-eco-fix
+     - release 1.1 of clean-tag-sum's clone, continued with the fixed ECO
+       stages, sign-off verdict PASS
+     - 55,640
+     - +2.9
+     - 0.0
+     - +0.3
+     -
+     - 0
+     - 7,685
+   * - clean-tag-sum-3
+     - both releases from a fresh clone of e1e08dc, another layout of release
+       1.1, sign-off verdicts PASS and PASS, make signoff 24 passed
+     - 55,636
+     - +4.6
+     - 0.0
+     - +3.2
+     -
+     - 0
+     - 7,685
 
 The records:
 
@@ -334,7 +363,9 @@ The records:
 * `Net split on the routed layout and sign-off <signoff_split.rst>`_
   (eco-split-incremental, signoff-split)
 * `Release 1.2: tag word change in metal alone <eco_tag_sum.rst>`_
-  (route-all-trial, eco-tag-sum, clean-tag-sum, signoff-tag-sum)
+  (route-all-trial, eco-tag-sum, clean-tag-sum, signoff-tag-sum,
+  clean-tag-sum-2, -3 and -4, clean-tag-sum-eco-fix, sessions mirror-probe and
+  eco-crash-probe)
 * `Output loads at the ports <output_loads.rst>`_ (session output-loads)
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote,

@@ -26,8 +26,8 @@ by unit.
 
 | Release | Tag word bits 25:18 | Status |
 |---|---|---|
-| 1.1 | max | Signed off: SIGNOFF PASS for djt in run signoff-split and again in run signoff-tag-sum. |
-| 1.2 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_tag_sum in run signoff-tag-sum. An engineering change in metal alone on release 1.1's final database. |
+| 1.1 | max | Signed off: SIGNOFF PASS for djt in run signoff-split and again in run signoff-tag-sum. A clean checkout signs it off too (run clean-tag-sum-3), on a rebuild whose layout differs (see below). |
+| 1.2 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_tag_sum in run signoff-tag-sum, and from a clean checkout in run clean-tag-sum-3. An engineering change in metal alone on release 1.1's final database. |
 
 The RTL of release 1.1 is frozen at TRACK_DEPTH 72, with the outline fixed at
 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Release 1.2
@@ -40,11 +40,25 @@ working tree, whose release 1.1 databases are those of run signoff-split (the
 eco stage, rerun for its new report line, wrote the same eco.odb byte for
 byte). It printed SIGNOFF PASS for djt (28 checks passed) and for djt_tag_sum
 (30 passed, the frozen check and the goals among them) and "24 passed, 0
-failed" for the project's checks on both layouts. The same command on a fresh
-clone (run clean-tag-sum) did not reach sign-off: its release 1.1 build
-differed from signoff-split's from the clock trees on, and release 1.1's eco
-stage stopped in OpenSTA. That item stays open in `signoff/pending`, with its
-cause not found (`runs/eco_tag_sum.rst`).
+failed" for the project's checks on both layouts. The released databases,
+GDS and views are those of this tree; their digests are in
+`runs/release_digest.txt` (`make check-release`).
+
+Run clean-tag-sum-3 is `make signoff` in one invocation on a fresh clone of
+e1e08dc, beside the locked limits, with an empty HOME, at eight threads. In 3 h
+49 min it printed SIGNOFF PASS for djt (29 passed) and for djt_tag_sum (31
+passed) and "24 passed, 0 failed" for the project's checks on both layouts.
+Its release 1.1 is another layout than signoff-split's: `optimize_mirroring`
+at the end of the place stage mirrored one flip-flop fewer, and every later
+stage differed (setup +4.6 ps, hold +3.2 ps, worst slew 315.9 ps at FF against
+the limit of 320). The other clean-clone runs split in the same step, in the
+clock-tree stage. Run clean-tag-sum-2 signed off both releases with the
+released GDS and views. Run clean-tag-sum stopped in release 1.1's eco stage;
+the two faults that its layout showed are fixed in `flow/eco.tcl` and
+`flow/eco_route.tcl`, whose outputs on signoff-split's layout are the same
+bytes as before, and its layout then signed off (run clean-tag-sum-eco-fix).
+So a clean checkout need not rebuild the released layout. That item stays open
+in `signoff/pending` (flow-repeat); the runs are in `runs/eco_tag_sum.rst`.
 
 The targets below are the specification's, with release 1.1's figures.
 Release 1.2 meets them with the same figures, except that its sign-off slack
@@ -118,7 +132,8 @@ lock,design,bench,mutants,coverage` on it, synthesises it and runs `signoff
 run --early` on that synthesis. Each project check has a fault
 target (`four-state-fault`, `latency-fault`, `scan-shift-fault`,
 `vt-mix-fault`, `check-clock-slew-fault`, `check-views-fault`,
-`tag-sum-plan-fault`) that passes only when the check fails on a bad input.
+`tag-sum-plan-fault`, `check-release-fault`) that passes only when the check
+fails on a bad input.
 
 The flow, stage by stage, into `build/djt/`:
 
@@ -128,7 +143,9 @@ Each stage reruns when the content of its inputs or settings changes. The two
 ECO stages work on the routed database with extracted parasitics. `eco_route`
 splits each signal net whose load pins read over 315 ps at SS: the far cluster
 of its loads gets a buffer halfway from the driver, and the detailed route
-runs again on the guides. `eco` then swaps cells for their Vt twins, which
+runs again on the guides. The routed database is then extracted again, and a
+net that the route has left over 315 ps is split in a second round
+(`ECO_ROUTE_ROUNDS`). `eco` then swaps cells for their Vt twins, which
 keep every footprint and wire: SLVT for the clock-tree drivers still over the
 slew margin, the drivers of nets over 310 ps and the cells of every path under
 2 ps of setup at SS; SLVT or RVT for the leaf or branch clock buffers of port
@@ -177,6 +194,13 @@ reference pin of the port budgets. `make
 check-views` and `make tag-sum-check-views` read each set back with OpenROAD
 and KLayout and hold it to its block and the plan. The integration notes
 (`doc/integration.rst`) describe them.
+
+`runs/release_digest.txt` holds the SHA-256 digests of each release's final
+database, GDS (without the dates in its headers) and views, as built in runs
+signoff-split and signoff-tag-sum. `make check-release` compares a build with
+them and names each file that differs; `make check-release-fault` shows it
+failing on a changed pin list. It is not part of `make signoff`, since a
+rebuild that differs from the release can still sign off (see Status).
 
 | View | File |
 |---|---|
