@@ -78,7 +78,7 @@ differs by up to 0.4 ps in some modes and corners (hold in shift mode at SS
 | Static IR drop | ≤ 2% per rail | VDD 1.68% (11.8 mV), VSS 1.02% (7.2 mV), fed at 15 assumed 16 µm bump pads | signoff-split |
 | Clock slew at every clock-tree pin | ≤ 60 ps at every corner and mode | 53.8 ps at SS and 52.8 ps at FF, 0 of 9,292 pins over (`make check-clock-slew`); 52.1 ps at TT in sign-off | signoff-split |
 | Port registers near the mean clock arrival | within 44.45 ps at every corner | 39.3 ps at SS, 35.4 ps at TT, 33.6 ps at FF, 0 of 1,350 over | signoff-split |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | worst slew 298.3 ps at SS (limit 320 ps), 0 pins over the slew or capacitance limits, every switching port meets a buffer | signoff-split |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | worst slew 298.3 ps at SS and 298.8 ps at FF (limit 320 ps), 0 pins over the slew or capacitance limits, every switching port meets a buffer | signoff-split |
 | Layers, DRC, LVS | signals on M1 to M7, no marker | 0 router markers, 0 DRC markers in the 40 windows drawn, LVS passes | signoff-split |
 | Pins, macros, layers, scan chains | plan's floorplan | 20 of 20 items pass | signoff-split, `make check-floorplan` |
 | Scan shift through every chain | every chain shifts | 16 chains, 6,498 flops, 7,010 bits compared on the routed netlist | signoff-split |
@@ -96,7 +96,12 @@ the plan of the change (Currant-DJT plan, Engineering change for release 1.2).
 | Nets rerouted | at most 16 | 16 | signoff-tag-sum |
 | Frozen since release 1.1 | ports, pins, pin order, outline, clock tree, placement, base layers | 0 changes in each | signoff-tag-sum |
 | Setup at SS, hold at FF | slack ≥ 0 | +2.3 ps and +2.5 ps, as in release 1.1; tag bits 25:18 at 550.8 ps and 33.6 ps | signoff-tag-sum |
-| Slew, IR drop, DRC, LVS | as release 1.1 | worst slew 298.3 ps at SS, VDD 1.68% and VSS 1.02%, 0 router and DRC markers, LVS passes | signoff-tag-sum |
+| Slew, IR drop, DRC, LVS | as release 1.1 | worst slew 298.3 ps at SS and 298.8 ps at FF, VDD 1.68% and VSS 1.02%, 0 router and DRC markers, LVS passes | signoff-tag-sum |
+
+Run clean-tag-sum-3 met the same goals on its own rebuild of release 1.1: 0
+changes in each frozen item, 0 cells added, 16 nets rerouted, setup +4.6 ps at
+SS and hold +3.2 ps at FF, worst slew 315.9 ps at FF, and IR drop 1.68% and
+1.02%.
 
 The runs are listed in `runs/runs.rst`, each with a short record; run
 signoff-split has `runs/signoff_split.rst`. The figures of the SRAM paths rest
