@@ -45,8 +45,8 @@ GDS and views are those of this tree; their digests are in
 `runs/release_digest.txt` (`make check-release`).
 
 Run clean-tag-sum-3 is `make signoff` in one invocation on a fresh clone of
-e1e08dc, beside the locked limits, with an empty HOME, at eight threads. In 3 h
-49 min it printed SIGNOFF PASS for djt (29 passed) and for djt_tag_sum (31
+e1e08dc, beside the locked limits, with an empty HOME, at eight threads. In
+3 h 49 min it printed SIGNOFF PASS for djt (29 passed) and for djt_tag_sum (31
 passed) and "24 passed, 0 failed" for the project's checks on both layouts.
 Its release 1.1 is another layout than signoff-split's: `optimize_mirroring`
 at the end of the place stage mirrored one flip-flop fewer, and every later
@@ -57,8 +57,10 @@ released GDS and views. Run clean-tag-sum stopped in release 1.1's eco stage;
 the two faults that its layout showed are fixed in `flow/eco.tcl` and
 `flow/eco_route.tcl`, whose outputs on signoff-split's layout are the same
 bytes as before, and its layout then signed off (run clean-tag-sum-eco-fix).
-So a clean checkout need not rebuild the released layout. That item stays open
-in `signoff/pending` (flow-repeat); the runs are in `runs/eco_tag_sum.rst`.
+These fixes came after e1e08dc, and no clean-clone `make signoff` has run to
+its end since (run clean-tag-sum-4 was stopped in its route stage). So a clean
+checkout need not rebuild the released layout. That item stays open in
+`signoff/pending` (flow-repeat); the runs are in `runs/eco_tag_sum.rst`.
 
 The targets below are the specification's, with release 1.1's figures.
 Release 1.2 meets them with the same figures, except that its sign-off slack
