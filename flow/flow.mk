@@ -1,6 +1,7 @@
+# The top module is djt at every level. LEVEL names the level's settings file, flow/LEVEL.mk, and its build folder.
 DESIGN                := djt
+LEVEL                 ?= djt
 DESIGN_JSON           ?= design.json
-BUILD_DIR             ?= build/$(DESIGN)
 THREADS               ?= 8
 
 $(if $(FLOW_HOME),,$(error FLOW_HOME must name the OpenROAD flow installation))
@@ -26,66 +27,11 @@ DONT_USE_CELLS        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 COMMON_SETTINGS       := PLATFORM_DIR MACROS SLOW_LIBS FAST_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
 
-# synthesis, with flops from LVT, the first flavour
-CLOCK_PERIOD_PS       := 889
-DFF_LIB               := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-ABC_DRIVER_CELL       := BUFx2_ASAP7_75t_L
-ABC_LOAD_FF           := 3.898
-TIEHI_CELL            := TIEHIx1_ASAP7_75t_L H
-TIELO_CELL            := TIELOx1_ASAP7_75t_L L
-BUFFER_CELL           := BUFx2_ASAP7_75t_L A Y
+# the level's settings: the base's in flow/djt.mk, a derivative's as changes to them in a file of its own
+include flow/$(LEVEL).mk
 
-SYNTH_SETTINGS        := CLOCK_PERIOD_PS DFF_LIB ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUFFER_CELL
-
-# floorplan
-SITE                  := asap7sc7p5t
-CORE_UTILIZATION      := 46
-CORE_MARGIN           := 1.08
-MACRO_COUNT           := 6
-LANE0_MACROS          := u_lane0.u_sincos.* u_lane0.u_res.*
-LANE1_MACROS          := u_lane1.u_res.* u_lane1.u_sincos.*
-JET_MACROS            := u_jetlist.u_low.* u_jetlist.u_high.*
-MACRO_PAIR_GAP        := 18
-TAP_CELL_NAME         := TAPCELL_ASAP7_75t_L
-MACRO_ROWS_HALO_X     := 2
-MACRO_ROWS_HALO_Y     := 2
-PASS_BAND_GAP         := 2
-CORRIDOR_DENSITY      := 70
-PASS_STAGE1           := u_passthru.u_stage1.*
-PASS_STAGE2           := u_passthru.u_stage2.*
-PASS_COLUMN_DENSITY   := 0.35
-PIN_LAYERS_HORIZONTAL := M4 M6
-PIN_LAYERS_VERTICAL   := M5 M7
-SIGNAL_LAYERS         := M2-M7
-CLOCK_LAYERS          := M4-M7
-
-FLOORPLAN_SETTINGS    := SITE CORE_UTILIZATION CORE_MARGIN MACRO_COUNT LANE0_MACROS LANE1_MACROS JET_MACROS \
-                         MACRO_PAIR_GAP TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PASS_BAND_GAP \
-                         CORRIDOR_DENSITY PASS_STAGE1 PASS_STAGE2 PASS_COLUMN_DENSITY PIN_LAYERS_HORIZONTAL \
-                         PIN_LAYERS_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS
-
-# power grid
-PDN_M7_PITCH          := 5.4
-PDN_MESH_WIDTH        := 1.8
-PDN_MESH_SPACING      := 1.2
-PDN_MESH_PITCH        := 6.0
-BUMP_PAD_UM           := 16
-
-PDN_SETTINGS          := PDN_M7_PITCH PDN_MESH_WIDTH PDN_MESH_SPACING PDN_MESH_PITCH
-
-# scan
-SCAN_ENABLE           := scan_en
-SCAN_DOMAINS          := clk 15 cfg_clk 1
-SYNC_FIRST_STAGE      := *first_stage*
-ASYNC_INPUTS          := rst_n cfg_rst_n cfg_req
-
-SCAN_SETTINGS         := SCAN_ENABLE SCAN_DOMAINS SYNC_FIRST_STAGE ASYNC_INPUTS
-
-# placement
-PLACE_DENSITY         := 0.60
-ROUTING_ADJUSTMENT    := 0.25
-
-PLACE_SETTINGS        := PLACE_DENSITY ROUTING_ADJUSTMENT
+BUILD_DIR             ?= build/$(LEVEL)
 
 export DESIGN DESIGN_JSON BUILD_DIR FLOW_HOME THREADS
 export $(COMMON_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(SCAN_SETTINGS) $(PLACE_SETTINGS)
+export $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINISH_SETTINGS) $(GDS_SETTINGS) $(VIEW_SETTINGS)

@@ -1,0 +1,137 @@
+# Settings of release 1.1's flow, the base of every level (release 1.2 reuses them for its change).
+
+# synthesis, with flops from LVT, the first flavour
+CLOCK_PERIOD_PS       := 889
+DFF_LIB               := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ABC_DRIVER_CELL       := BUFx2_ASAP7_75t_L
+ABC_LOAD_FF           := 3.898
+TIEHI_CELL            := TIEHIx1_ASAP7_75t_L H
+TIELO_CELL            := TIELOx1_ASAP7_75t_L L
+BUFFER_CELL           := BUFx2_ASAP7_75t_L A Y
+
+SYNTH_SETTINGS        := CLOCK_PERIOD_PS DFF_LIB ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL BUFFER_CELL
+
+# floorplan
+SITE                  := asap7sc7p5t
+CORE_UTILIZATION      := 46
+CORE_MARGIN           := 1.08
+MACRO_COUNT           := 6
+LANE0_MACROS          := u_lane0.u_sincos.* u_lane0.u_res.*
+LANE1_MACROS          := u_lane1.u_res.* u_lane1.u_sincos.*
+JET_MACROS            := u_jetlist.u_low.* u_jetlist.u_high.*
+MACRO_PAIR_GAP        := 18
+TAP_CELL_NAME         := TAPCELL_ASAP7_75t_L
+MACRO_ROWS_HALO_X     := 2
+MACRO_ROWS_HALO_Y     := 2
+PASS_BAND_GAP         := 2
+CORRIDOR_DENSITY      := 70
+PASS_STAGE1           := u_passthru.u_stage1.*
+PASS_STAGE2           := u_passthru.u_stage2.*
+PASS_COLUMN_DENSITY   := 0.35
+PIN_LAYERS_HORIZONTAL := M4 M6
+PIN_LAYERS_VERTICAL   := M5 M7
+SIGNAL_LAYERS         := M2-M7
+CLOCK_LAYERS          := M4-M7
+
+FLOORPLAN_SETTINGS    := SITE CORE_UTILIZATION CORE_MARGIN MACRO_COUNT LANE0_MACROS LANE1_MACROS JET_MACROS \
+                         MACRO_PAIR_GAP TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PASS_BAND_GAP \
+                         CORRIDOR_DENSITY PASS_STAGE1 PASS_STAGE2 PASS_COLUMN_DENSITY PIN_LAYERS_HORIZONTAL \
+                         PIN_LAYERS_VERTICAL SIGNAL_LAYERS CLOCK_LAYERS
+
+# power grid
+PDN_M7_PITCH          := 5.4
+PDN_MESH_WIDTH        := 1.8
+PDN_MESH_SPACING      := 1.2
+PDN_MESH_PITCH        := 6.0
+BUMP_PAD_UM           := 16
+
+PDN_SETTINGS          := PDN_M7_PITCH PDN_MESH_WIDTH PDN_MESH_SPACING PDN_MESH_PITCH
+
+# scan
+SCAN_ENABLE           := scan_en
+SCAN_DOMAINS          := clk 15 cfg_clk 1
+SYNC_FIRST_STAGE      := *first_stage*
+ASYNC_INPUTS          := rst_n cfg_rst_n cfg_req
+
+SCAN_SETTINGS         := SCAN_ENABLE SCAN_DOMAINS SYNC_FIRST_STAGE ASYNC_INPUTS
+
+# placement
+PLACE_DENSITY         := 0.60
+ROUTING_ADJUSTMENT    := 0.25
+
+PLACE_SETTINGS        := PLACE_DENSITY ROUTING_ADJUSTMENT
+
+# clock trees
+CLOCK_SLEW_PS           := 60
+CLOCK_BUILD_SLEW_PS     := 48
+CLOCK_WIRE_LAYER        := M5
+CTS_BUFFERS             := BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER         := BUFx24_ASAP7_75t_L
+CTS_TREE_BUFFER         := BUFx24_ASAP7_75t_L
+CTS_CLUSTER_SIZE        := 30
+CTS_CLUSTER_DIAMETER    := 20
+CTS_BUFFER_DISTANCE     := 30
+CTS_GATE_CLUSTER_SIZE   := 4
+CTS_GATE_CLUSTER_DIAMETER := 20
+CLOCK_GATE_CELLS        := $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_L)
+CLOCK_TREE_SIZES        := $(foreach size,4 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+CLOCK_REPAIR_PASSES     := 4
+PORT_REGISTER_PORTS     := trk_* jet_* tag_* pf_in_* pf_out_*
+PORT_REGISTER_WINDOW_PS := 44
+PORT_REGISTER_GUARD_PS  := 12
+PORT_REGISTER_MOVE_ROUNDS := 2
+EARLY_REGISTERS         := u_cfg.beam_*
+MACRO_CLOCK_EARLY_PS    := 40
+MACRO_CLOCK_BUFFER      := BUFx16f_ASAP7_75t_L
+SETUP_MARGIN_PS         := 0
+HOLD_MARGIN_PS          := 10
+HOLD_BUFFER_PERCENT     := 15
+HOLD_CELLS              := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+CTS_SETTINGS            := CLOCK_SLEW_PS CLOCK_BUILD_SLEW_PS CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_CLUSTER_SIZE \
+                           CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER \
+                           CLOCK_GATE_CELLS CLOCK_TREE_SIZES CLOCK_REPAIR_PASSES PORT_REGISTER_PORTS PORT_REGISTER_WINDOW_PS \
+                           PORT_REGISTER_GUARD_PS PORT_REGISTER_MOVE_ROUNDS EARLY_REGISTERS MACRO_CLOCK_EARLY_PS MACRO_CLOCK_BUFFER \
+                           SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PERCENT HOLD_CELLS
+
+# routing
+ROUTE_SIGNAL_LAYERS     := M2-M7
+ROUTE_CLOCK_LAYERS      := M4-M7
+ROUTE_ADJUSTMENT        := 0.25
+CONGESTION_ITERATIONS   := 10
+OVERFLOW_LIMIT          := 500
+ROUTE_SLEW_MARGIN_PS    := 8
+SETUP_LIMIT_PS          := -150
+ROUTE_ITERATIONS        := 8
+
+GLOBAL_ROUTE_SETTINGS   := ROUTE_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_ADJUSTMENT CONGESTION_ITERATIONS OVERFLOW_LIMIT \
+                           ROUTE_SLEW_MARGIN_PS \
+                           SETUP_LIMIT_PS
+ROUTE_SETTINGS          := ROUTE_SIGNAL_LAYERS ROUTE_ITERATIONS
+
+# engineering change on the routed layout: nets split and routed again, then cells swapped for their Vt twins
+ECO_SPLIT_SLEW_PS       := 315
+ECO_SPLIT_BUFFER        := BUFx4f_ASAP7_75t_SL
+ECO_ROUTE_ROUNDS        := 2
+ECO_SLEW_MARGIN_PS      := 5
+ECO_DATA_SLEW_PS        := 310
+ECO_PATHS               := 500
+ECO_SETUP_MARGIN_PS     := 2
+ECO_HOLD_MARGIN_PS      := 1
+ECO_HOLD_SETUP_GUARD_PS := 30
+
+ECO_ROUTE_SETTINGS      := ECO_SPLIT_SLEW_PS ECO_SPLIT_BUFFER ECO_ROUTE_ROUNDS
+ECO_SETTINGS            := ECO_SLEW_MARGIN_PS ECO_DATA_SLEW_PS ECO_PATHS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_SETUP_GUARD_PS
+
+# finishing and views
+FILL_CELLS              := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+RCX_RULES               := $(PLATFORM_DIR)/rcx_patterns.rules
+LAYER_MAP_TECH          := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS                := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLACK_BOXES         := fakeram.* fakeregfile.*
+VIEW_CORNERS            := ss ff
+VIEW_MODES              := func shift
+
+FINISH_SETTINGS         := FILL_CELLS RCX_RULES
+GDS_SETTINGS            := LAYER_MAP_TECH CELL_GDS GDS_BLACK_BOXES
+VIEW_SETTINGS           := VIEW_CORNERS VIEW_MODES
