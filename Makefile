@@ -87,7 +87,7 @@ check-floorplan-fault: $(BUILD_DIR)/placed.odb
 	openroad -python -exit -no_splash scripts/check_floorplan_fault.py $(PLACE_CHECK_ARGS) --out $(BUILD_DIR)/floorplan_fault
 
 bumps: $(BUILD_DIR)/pdn.odb
-	openroad -python -exit -no_splash scripts/bump_sources.py $(BUILD_DIR)/pdn.odb signoff/djt_bumps.toml --pad $(BUMP_PAD_UM)
+	openroad -python -exit -no_splash scripts/bump_sources.py $(BUILD_DIR)/pdn.odb signoff/$(LEVEL)_bumps.toml --pad $(BUMP_PAD_UM)
 
 ci:
 	scripts/ci
@@ -98,7 +98,13 @@ signoff:
 
 include scripts/checks.mk
 -include flow/backend.mk
+
+# Release 1.2's change reads release 1.1's build, and the compact derivative (release 2.0) is built from release
+# 1.2's patched sources at its own level.
+ifeq ($(LEVEL),djt)
 include eco/tag_sum.mk
+include flow/compact.mk
+endif
 
 clean:
 	rm -rf $(BUILD_DIR)

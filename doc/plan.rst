@@ -1244,3 +1244,274 @@ The sign-off configuration of release 1.2 holds the same locked limits as
 release 1.1, takes the patched synthesis for equivalence, and compares the
 final layout with release 1.1's final database. Its own goals are no cell
 added and at most 16 nets rerouted.
+
+
+Compact derivative, release 2.0
+===============================
+
+Release 2.0 carries release 1.2's function, the frozen RTL with the tag word
+of its patch, in an outline 16% smaller, so that the chip's sorter gains the
+area. Clocks, modes, ports, budgets, uncertainty, OCV, layers, the Vt and
+hold-buffer limits, the IR-drop limit and the pass-through's two cycles are
+release 1.2's. The derivative is a new layout, built from synthesis by the
+base's stage scripts with its own settings, at level ``djt_compact``.
+
+Outline
+-------
+
+The outline comes from the method of release 1.1 (see Size), with 55%
+starting utilization in place of 46%. The patched synthesis measures
+6,409.0 µm² of standard cells, flip-flops counted as SDFHx1, and
+1,872.6 µm² of macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - core needed (µm²)
+     - 8,335.4 / 0.46 = 18,120.6
+     - 8,281.6 / 0.55 = 15,057.5
+   * - core height, rounded up to a row (µm)
+     - 94.770
+     - 86.400
+   * - die (µm)
+     - 193.860 × 96.930
+     - 177.120 × 88.560
+   * - die area (µm²)
+     - 18,790.8
+     - 15,685.7
+   * - core (µm)
+     - 191.700 × 94.770
+     - 174.960 × 86.400
+   * - starting utilization
+     - 45.9%
+     - 54.8%
+
+The core's height solves (2h + 2m) h = A for the core needed A and the
+1.080 µm margin m, and is rounded up to the 0.27 µm row. The die is exactly
+2:1 with the long side east-west. Its area is 83.5% of release 1.1's, under
+the limit of 15,770 µm². Taps, scan, clock trees and repair added 7 points of
+utilization in release 1.1 (45.9% to 53.0%), so about 63% is expected at the
+end.
+
+Macros
+------
+
+The north row is kept. The SRAMs stand 42 µm tall, now 49% of the core's
+height, so the band under them keeps 40.2 µm for the pass-through, and a macro
+placed anywhere else would cut the band's M4 tracks, since the macros block
+M1 to M4. The positions follow from the same rules as in release 1.1: lane 0's
+pair at the west end 18 µm apart, lane 1's pair at the east end, the regfiles
+back to back at the centre, all flush with the north edge of the core and
+lowered to put their M4 pins on track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - x (µm)
+     - y (µm)
+     - Orientation
+   * - ``u_lane0.u_sincos.u_ram``
+     - 1.080
+     - 45.456
+     - MY
+   * - ``u_lane0.u_res.u_ram``
+     - 27.440
+     - 45.456
+     - MY
+   * - ``u_jetlist.u_low.u_rf``
+     - 80.200
+     - 59.472
+     - R0
+   * - ``u_jetlist.u_high.u_rf``
+     - 88.560
+     - 59.472
+     - MY
+   * - ``u_lane1.u_res.u_ram``
+     - 141.320
+     - 45.456
+     - R0
+   * - ``u_lane1.u_sincos.u_ram``
+     - 167.680
+     - 45.456
+     - R0
+
+The rows between a lane's inner SRAM and the regfiles shrink from 52.8 to
+44.4 µm a side. The track store (72 entries a bank, 2,880 flip-flops) and the
+crossbar under the regfiles lose 8.4 µm of height, all of it inside the band,
+since the rows between the regfiles and the band keep their 18.2 µm. The
+area left to standard cells, the core less the macros, falls to 13,244 µm²,
+81% of release 1.1's 16,295 µm², so the cells stand 23% denser.
+
+Pass-through band and pins
+--------------------------
+
+The band keeps its rule, from the core's south edge to 2 µm below the lane
+SRAMs' halo, rounded down to a row. It is 40.23 µm deep (149 rows, 47% of the
+core's height). The stage columns keep their density of 35% and therefore
+grow wider, and the corridor between them keeps its soft limit of 70%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - band depth
+     - 48.6 µm
+     - 40.23 µm
+   * - stage 1 column (west)
+     - 11.124 µm wide
+     - 13.446 µm wide
+   * - stage 2 column (east)
+     - 14.634 µm wide
+     - 17.712 µm wide
+   * - corridor
+     - 12.2 to 178.1 µm
+     - 14.5 to 158.3 µm
+   * - pin pitch on the west and east edges, alternately M4 and M6
+     - 95 nm
+     - 78 nm
+   * - M4 and M6 tracks at the edge
+     - 1,771
+     - 1,466
+   * - share of the edge's tracks that the bus takes
+     - 29%
+     - 35%
+   * - share of the tracks across the band, less the M6 straps
+     - 31%
+     - 37%
+
+Each bus bit still enters and leaves at the same height on its own track, so
+its wire runs straight on one layer. An M4 pin falls every 157 nm, one in 3.3
+tracks, and an M6 pin one in 2.5 tracks, so the pins stay on distinct tracks.
+The north edge carries 334 pins on 9% of its 3,645 M5 tracks and the south
+edge 149 on 4%, each in the same order and the same shares of the edge as in
+release 1.1.
+
+Power grid and IR drop
+----------------------
+
+The grid keeps its layers and widths (see Power grid), and the M9 straps
+remain the supply pins. The M7 straps come every 2.7 µm instead of 5.4 µm,
+for the reason given below. The bumps are assumed as before, 16 µm pads
+every 50 µm on each rail's diagonal, centred on the block, which gives 15
+pads, 8 of VDD and 7 of VSS, as on release 1.1. Their feed points on the M9
+straps are written by ``make bumps`` at level ``djt_compact`` into
+``signoff/djt_compact_bumps.toml``.
+
+Release 1.1 dissipated 47.7 mW in the workload (run signoff-split), of
+which 35.0 mW was the macros' Liberty power with the allowances of the
+specification added. The cells' 12.7 mW stands in 81% of the area left to
+them, so their density rises by 23%. Each pad then feeds the same current over
+a smaller area, so the mesh (M7 to M9) drops a little less, while the local
+grid (M1 to M6) carries about 23% more current per strap. Every 16 µm pad
+covers at least two M9 straps of its own rail, whose pitch is 6 µm, wherever
+the pad's centre falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Rail
+     - Release 1.1, run signoff-split
+     - Expected, local part × 1.23
+     - Limit
+   * - VDD
+     - 1.68% (11.8 mV)
+     - 1.94% (13.6 mV)
+     - 2.0%
+   * - VSS
+     - 1.02% (7.2 mV)
+     - 1.2% (8.5 mV)
+     - 2.0%
+
+VDD is the budget at risk, with 0.4 mV to spare on release 1.1's grid. Its
+worst point sat at the jet-list regfiles, where M6 beside them, M7 and M5 over
+them carried 5.2 mV of release 1.1's drop. The sign-off command's IR check
+needs routed wires for its power, so it cannot judge the grid before the
+detailed route. The M7 straps are therefore doubled from the start, which
+halves the M7 segments and the stretches of M6 between M7 crossings, about
+1.6 mV of the expected drop. The doubled straps take 44% of the M7 tracks,
+which M7's low signal use allows.
+
+Routing resources
+-----------------
+
+The table gives the global router's usage of each layer in release 1.1 (run
+signoff-split) and the estimate for release 2.0. Its wire is taken as release
+1.1's scaled by the square root of the area ratio (0.92), over the 81% of the
+resources that the cells' area keeps, which raises each layer's usage by a
+factor of 1.13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Layer
+     - Direction
+     - Release 1.1 wire
+     - Release 1.1 usage
+     - Release 2.0 usage, expected
+   * - M2
+     - east-west
+     - 102.2 mm
+     - 47.8%
+     - 54%
+   * - M3
+     - north-south
+     - 144.5 mm
+     - 41.0%
+     - 46%
+   * - M4
+     - east-west
+     - 125.4 mm
+     - 41.1%
+     - 46%
+   * - M5
+     - north-south
+     - 26.4 mm
+     - 9.8%
+     - 11%
+   * - M6
+     - east-west
+     - 49.2 mm
+     - 26.7%
+     - 30%
+   * - M7
+     - north-south
+     - 0.5 mm
+     - 0.3%
+     - under 1%
+
+M7 carries signals only where a net needs a detour. In release 1.1, 166 nets
+had 0.5 mm of M7 between them, the longest pieces (38 to 42 µm) at the east
+stage column, where repair buffers of the pass-through's outputs meet the
+column's M4 and M6 pins. Signals stay on M2 to M7, and M8 and M9 carry only
+power.
+
+Congestion
+----------
+
+Three places are expected to be crowded.
+
+* The crossbar under the regfiles, which gathers eight store ports from the
+  whole track store. It lost 8 µm of height and takes most of M2 to M4 there.
+  The placer's routability mode and the global router's adjustment of 0.25 are
+  the base's, and the global route's congestion map is read at placement.
+* The track store between the lanes, whose 2,880 flip-flops fill most of the
+  core's centre. At 63% final utilization, the store's rows hold more pin
+  accesses per area than in release 1.1.
+* The band. The bus takes 37% of the band's M4 and M6 tracks, and the
+  corridor's 70% limit keeps the logic over the band no denser than in
+  release 1.1. The stage columns keep their 35% density.
+
+The floorplan is judged at placement and at global route by overflow, the
+congestion map and the placed setup slack at SS, before the clock tree is
+built.

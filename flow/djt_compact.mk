@@ -1,0 +1,26 @@
+# Settings of release 2.0, the compact derivative: release 1.2's function in an outline from 55% starting
+# utilization. Only what differs from the base is set here; every stage script is the base's.
+include flow/djt.mk
+
+# release 1.2's patched sources, made by the base level (make tag-sum-source)
+DESIGN_JSON           := build/djt_tag_sum/src/design.json
+
+# The derivative's flow runs beside release 1.1's, which keeps its eight threads.
+THREADS               := 6
+
+# floorplan
+CORE_UTILIZATION      := 55
+
+# Rebuilds of release 1.1 spread by 3 ps of setup and hold and 32 ps of worst slew at sign-off, so each repair
+# aims past the release's targets by more than that.
+SETUP_MARGIN_PS       := 8
+HOLD_MARGIN_PS        := 14
+ECO_SPLIT_SLEW_PS     := 300
+ECO_DATA_SLEW_PS      := 295
+ECO_SETUP_MARGIN_PS   := 6
+ECO_HOLD_MARGIN_PS    := 5
+
+# power grid
+# The cells' power density rises by a quarter, and VDD had 0.3 points to spare at the jet-list regfiles, so the M7
+# straps come twice as often. M7 carries almost no signal wire.
+PDN_M7_PITCH          := 2.7
