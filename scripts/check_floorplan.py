@@ -7,7 +7,7 @@ import sys
 
 import odb
 
-# plan targets and the tolerances allowed on them
+# release 1.1's plan targets, which a level may replace by argument, and the tolerances allowed on them
 UTILIZATION_PCT = 46.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 ASPECT = 2.0
@@ -165,13 +165,13 @@ def traces_to_pin(inst, target):
 
 # outline and utilization
 
-def check_outline(block, result):
+def check_outline(block, planned, result):
     die = block.getDieArea()
     width, height = um(block, die.dx()), um(block, die.dy())
     aspect = width / height
     problems = []
-    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
-        problems.append(f"die {width:.2f} x {height:.2f} um has aspect {aspect:.3f}, not {ASPECT:g} within {ASPECT_TOLERANCE:.0%}")
+    if abs(aspect / planned - 1) > ASPECT_TOLERANCE:
+        problems.append(f"die {width:.2f} x {height:.2f} um has aspect {aspect:.3f}, not {planned:g} within {ASPECT_TOLERANCE:.0%}")
     result.report("outline", problems, f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}, long side east-west")
 
 
@@ -182,14 +182,14 @@ def cell_area(block):
                for inst in block.getInsts() if not inst.getMaster().getType().startswith(physical))
 
 
-def check_utilization(floorplan, block, result):
+def check_utilization(floorplan, block, planned, result):
     core = floorplan.getCoreArea()
     start = 100 * cell_area(floorplan) / (um(floorplan, core.dx()) * um(floorplan, core.dy()))
     core = block.getCoreArea()
     placed = 100 * cell_area(block) / (um(block, core.dx()) * um(block, core.dy()))
     problems = []
-    if abs(start - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        problems.append(f"cells and macros fill {start:.1f}% of the core at floorplan, not {UTILIZATION_PCT:g} +- {UTILIZATION_TOLERANCE_PCT:g}%")
+    if abs(start - planned) > UTILIZATION_TOLERANCE_PCT:
+        problems.append(f"cells and macros fill {start:.1f}% of the core at floorplan, not {planned:g} +- {UTILIZATION_TOLERANCE_PCT:g}%")
     result.report("utilization", problems, f"{start:.1f}% at floorplan with scan flops, {placed:.1f}% as placed")
 
 
@@ -305,7 +305,7 @@ def corridor(block):
     return None
 
 
-def check_pins(block, result):
+def check_pins(block, band, result):
     die = block.getDieArea()
     unplaced, wrong, layers = [], [], []
     places = {}
@@ -347,8 +347,8 @@ def check_pins(block, result):
         problems.append("no partial placement blockage along the south edge")
     else:
         depth = um(block, box.yMax() - block.getCoreArea().yMin())
-        if not CORRIDOR_UM[0] <= depth <= CORRIDOR_UM[1]:
-            problems.append(f"corridor is {depth:.1f} um deep, planned {CORRIDOR_UM[0]:g} to {CORRIDOR_UM[1]:g}")
+        if not band[0] <= depth <= band[1]:
+            problems.append(f"corridor is {depth:.1f} um deep, planned {band[0]:g} to {band[1]:g}")
         problems += [f"{name} lies above the corridor" for name, pin in places.items()
                      if fnmatch.fnmatchcase(name, "pf_*") and pin[3] > box.yMax()]
     result.report("corridor", problems, "pass-through pins within the south corridor")
@@ -465,6 +465,10 @@ def main():
     parser.add_argument("--chains", default="build/djt/scan_chains.txt")
     parser.add_argument("--halo-x", type=float, default=float(os.environ.get("MACRO_ROWS_HALO_X", 0)))
     parser.add_argument("--halo-y", type=float, default=float(os.environ.get("MACRO_ROWS_HALO_Y", 0)))
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT, help="planned starting utilization, %%")
+    parser.add_argument("--aspect", type=float, default=ASPECT, help="planned width over height")
+    parser.add_argument("--corridor", type=float, nargs=2, default=CORRIDOR_UM, metavar=("MIN", "MAX"),
+                        help="planned depth of the pass-through band, um")
     args = parser.parse_args()
 
     for path in (args.odb, args.floorplan, args.chains):
@@ -481,10 +485,10 @@ def main():
     floorplan, block = blocks
 
     result = Result()
-    check_outline(block, result)
-    check_utilization(floorplan, block, result)
+    check_outline(block, args.aspect, result)
+    check_utilization(floorplan, block, args.utilization, result)
     check_macros(block, (args.halo_x, args.halo_y), result)
-    check_pins(block, result)
+    check_pins(block, args.corridor, result)
     check_layers(block, result)
     check_scan(block, args.chains, result)
     print(f"check_floorplan: {result.passed} passed, {result.failed} failed")
