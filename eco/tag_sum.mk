@@ -72,7 +72,8 @@ $(TAG_SUM_DIR)/plan.tsv: $(TAG_SUM_DIR)/plan.sha256
 	  --layout $(BUILD_DIR)/final.v --liberty $(SLOW_LIBS) $(MACRO_LIBS) --out $@)
 
 # the change on release 1.1's final database, routed and written as the ECO database of release 1.2
-$(TAG_SUM_DIR)/eco.sha256: $(TAG_SUM_DIR)/plan.tsv $(BUILD_DIR)/final.odb $(SDC_FILES) flow/common.tcl eco/tag_sum.tcl FORCE
+$(TAG_SUM_DIR)/eco.sha256: $(TAG_SUM_DIR)/plan.tsv $(BUILD_DIR)/final.odb $(SDC_FILES) flow/common.tcl flow/eco_common.tcl \
+                           eco/tag_sum.tcl FORCE
 	$(call stamp,$(COMMON_SETTINGS) $(GLOBAL_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(FINISH_SETTINGS))
 
 $(TAG_SUM_DIR)/eco.odb: $(TAG_SUM_DIR)/eco.sha256

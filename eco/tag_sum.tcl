@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 
 # Release 1.2 on release 1.1's signed-off database: the tag register bits 25:18 take bits 11:4 of the sum in place
 # of the maximum. The plan (eco/plan_change.py) names each register input that changes and the nets of the
@@ -96,12 +97,7 @@ exec openroad -python -exit -no_splash [file dirname [info script]]/route_nets.p
   "global_route" \
   "detailed_route -output_drc $markers -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1" \
   >@ stdout 2>@ stderr
-set violations 0
-if {[file exists $markers]} {
-  set channel [open $markers]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
+set violations [router_violations $markers]
 puts "eco: detailed route of the changed nets, $violations violations"
 if {$violations} {
   error "eco: the router left $violations violations"

@@ -1,4 +1,4 @@
-# procedures shared by the two ECO stages, eco_route.tcl and eco.tcl
+# procedures shared by the ECO stages, eco_route.tcl and eco.tcl, and by release 1.2's change
 
 # Extraction drops the router's patches from the database it runs on, so it runs in a session of its own, and the
 # calling session keeps its routed database whole.
@@ -35,4 +35,15 @@ proc slow_nets {limit} {
     }
   }
   return $found
+}
+
+# markers that the detailed router left in its report
+proc router_violations {markers} {
+  if {![file exists $markers]} {
+    return 0
+  }
+  set channel [open $markers]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $violations
 }

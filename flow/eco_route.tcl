@@ -230,12 +230,7 @@ for {set round 1} {true} {incr round} {
   set markers $::env(BUILD_DIR)/eco_route_drc.rpt
   file delete -force $markers
   detailed_route -output_drc $markers -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1
-  set violations 0
-  if {[file exists $markers]} {
-    set channel [open $markers]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-  }
+  set violations [router_violations $markers]
   puts "eco_route: detailed route, $violations violations"
   if {$violations} {
     error "eco_route: the router left $violations violations"
