@@ -59,11 +59,12 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/scan.sha256
 	$(call run_stage,scan,$(OPENROAD) -log $(BUILD_DIR)/scan.log flow/scan.tcl)
 
 $(BUILD_DIR)/place.sha256: $(BUILD_DIR)/scan.odb $(SDC_FILES) flow/common.tcl flow/place.tcl flow/pins.tcl \
-                           flow/scan_stitch.tcl FORCE
+                           flow/scan_stitch.tcl $(MIRROR_SCRIPT) FORCE
 	$(call stamp,$(COMMON_SETTINGS) $(SCAN_SETTINGS) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS))
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.sha256
 	$(call run_stage,place,$(OPENROAD) -log $(BUILD_DIR)/place.log flow/place.tcl)
+	$(if $(MIRROR_SCRIPT),$(call run_stage,mirror,MIRROR_DB=placed $(OPENROAD) -log $(BUILD_DIR)/mirror.log $(MIRROR_SCRIPT)))
 
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/layout_image.py
 	klayout -zz -r flow/layout_image.py -rd layout_def=$(BUILD_DIR)/placed.def -rd image=$@

@@ -13,11 +13,12 @@ gds: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 views: $(BUILD_DIR)/views/djt.lef
 backend: gds views
 
-$(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/placed.odb $(SDC_FILES) flow/common.tcl flow/cts.tcl FORCE
+$(BUILD_DIR)/cts.sha256: $(BUILD_DIR)/placed.odb $(SDC_FILES) flow/common.tcl flow/cts.tcl $(MIRROR_SCRIPT) FORCE
 	$(call stamp,$(COMMON_SETTINGS) $(CTS_SETTINGS))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sha256
 	$(call run_stage,cts,$(call MEASURED,cts) $(OPENROAD) -log $(BUILD_DIR)/cts.log flow/cts.tcl)
+	$(if $(MIRROR_SCRIPT),$(call run_stage,mirror_cts,MIRROR_DB=cts $(OPENROAD) -log $(BUILD_DIR)/mirror_cts.log $(MIRROR_SCRIPT)))
 
 $(BUILD_DIR)/route_global.sha256: $(BUILD_DIR)/cts.odb $(SDC_FILES) flow/common.tcl flow/route_global.tcl FORCE
 	$(call stamp,$(COMMON_SETTINGS) $(CTS_SETTINGS) $(GLOBAL_ROUTE_SETTINGS))

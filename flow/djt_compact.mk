@@ -24,3 +24,8 @@ ECO_HOLD_MARGIN_PS    := 5
 # The cells' power density rises by a quarter, and VDD had 0.3 points to spare at the jet-list regfiles, so the M7
 # straps come twice as often. M7 carries almost no signal wire.
 PDN_M7_PITCH          := 2.7
+
+# placement and clock trees
+# Both stages end in a session that mirrors the cells again in an order of their own (flow/mirror.tcl), because
+# optimize_mirroring's order changes from run to run.
+MIRROR_SCRIPT         := flow/mirror.tcl
