@@ -29,3 +29,8 @@ PDN_M7_PITCH          := 2.7
 # Both stages end in a session that mirrors the cells again in an order of their own (flow/mirror.tcl), because
 # optimize_mirroring's order changes from run to run.
 MIRROR_SCRIPT         := flow/mirror.tcl
+
+# engineering change on the routed layout
+# The denser core leaves nets of up to 128 loads near the slew limit after routing, and a BUFx4f given half of
+# such a net read 729 ps (run compact-1), so the split takes the strongest buffer of the flavour.
+ECO_SPLIT_BUFFER      := BUFx12f_ASAP7_75t_SL
