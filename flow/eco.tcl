@@ -307,11 +307,13 @@ foreach pass {1 2 3 4 5 6} {
   if {![llength $paths]} {
     break
   }
-  # the cells are chosen on the timing before the pass, and swapped together
+  # The cells are chosen on the timing before the pass, and swapped together. Every path's pins are read before
+  # the first setup query, which frees the hold paths: on run compact-1's layout, reading the second path's points
+  # after it stopped OpenSTA (PathExpanded::expand).
   set chosen {}
-  foreach path $paths {
-    foreach point [lreverse [get_property $path points]] {
-      set pin [get_property $point pin]
+  set path_pins [lmap path $paths {lmap point [lreverse [get_property $path points]] {get_property $point pin}}]
+  foreach pins $path_pins {
+    foreach pin $pins {
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
         continue
       }
