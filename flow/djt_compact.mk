@@ -34,3 +34,6 @@ MIRROR_SCRIPT         := flow/mirror.tcl
 # The denser core leaves nets of up to 128 loads near the slew limit after routing, and a BUFx4f given half of
 # such a net read 729 ps (run compact-1), so the split takes the strongest buffer of the flavour.
 ECO_SPLIT_BUFFER      := BUFx12f_ASAP7_75t_SL
+# A path's endpoint can stay under the margin after its worst path's cells are swapped, when another path to it
+# takes over (u_lane0.y_cosine_high[23] from a beam register in run compact-1, -10.2 ps after six passes).
+ECO_SETUP_PASSES      := 12

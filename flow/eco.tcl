@@ -264,7 +264,7 @@ foreach entry [slow_nets $::env(ECO_DATA_SLEW_PS)] {
 
 # setup at SS: the cells of each path under the margin, worst path first
 set data_swaps 0
-foreach pass {1 2 3 4 5 6} {
+for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
   set paths [find_timing_paths -path_delay max -scenes ss -group_path_count $::env(ECO_PATHS) -endpoint_path_count 1 \
     -slack_max $::env(ECO_SETUP_MARGIN_PS) -sort_by_slack]
   if {![llength $paths]} {
