@@ -37,3 +37,4 @@ ECO_SPLIT_BUFFER      := BUFx12f_ASAP7_75t_SL
 # A path's endpoint can stay under the margin after its worst path's cells are swapped, when another path to it
 # takes over (u_lane0.y_cosine_high[23] from a beam register in run compact-1, -10.2 ps after six passes).
 ECO_SETUP_PASSES      := 12
+ECO_EARLY_LEAVES      := 1

@@ -291,6 +291,33 @@ for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
 }
 puts "eco: $data_swaps cells on failing paths swapped to SLVT"
 
+# A path still under the margin from a register held early (EARLY_REGISTERS) moves its leaf clock buffer to the
+# SLVT twin, where that leaf clocks registers held early alone. In run compact-repeat-a, the leaf of the beam_y
+# registers clocked them 68 ps after the lane register that one of them fed, whose path was all SLVT at -0.1 ps.
+set early_swaps 0
+if {$::env(ECO_EARLY_LEAVES)} {
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count $::env(ECO_PATHS) -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN_PS) -sort_by_slack] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      lappend starts [sta::sta_to_db_inst [$pin instance]]
+    }
+  }
+  foreach inst [lsort -unique $starts] {
+    set leaf [clock_driver $inst]
+    if {![held_early [$inst getName]] || $leaf eq "NULL" || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set others [lmap sink [clock_sinks $leaf] {expr {[held_early $sink] ? [continue] : $sink}}]
+    if {![llength $others] && [swap_to_slvt $leaf]} {
+      puts "eco: [$leaf getName], the leaf of [$inst getName], now [[$leaf getMaster] getName]"
+      incr early_swaps
+    }
+  }
+}
+puts "eco: $early_swaps leaf clock buffers of registers held early swapped"
+
 # hold at FF: the routed layout of a detailed route run again (eco_route.tcl) can lose a few ps of hold. Each path
 # under the margin slows down by one cell's RVT twin a pass, the buffer, inverter or hold cell nearest the endpoint
 # whose worst setup slack keeps the guard, so that no setup path is broken. Other cells stay: the kit's RVT views
