@@ -11,7 +11,10 @@ after run signoff-first-pass. Its reviewer recomputed the band, the pin pitch
 and the grid's drop with a resistor model of the straps. E1 to E10 come from a
 fourth review, of the tag word of release 1.2 and of its engineering change on
 the layout of release 1.1, whose reviewer had the requirements and the plan
-alone. The last column names the testbench
+alone. C1 to C5 come from a fifth review, of the plan's section for the
+compact derivative of release 2.0, whose reviewer had the requirements and that
+section alone and was asked for the commonest failures of floorplan, power,
+congestion and pins at the smaller outline. The last column names the testbench
 run (``+test=NAME``), the check or the flow run (as named in the table of runs)
 that shows the fix, and whether it has passed.
 
@@ -330,6 +333,53 @@ that shows the fix, and whether it has passed.
      - The ports and registers document states that a field value f stands
        for 2f to 2f + 1.875. Rounding to nearest would need an adder.
      - Documents only.
+   * - C1
+     - The plan's VDD estimate at the jet-list regfiles, 1.9%, left 0.1
+       points to the limit, and a remedy that would start only above it. The
+       cells' density rises by 23%, not 20%, since the macros keep their area,
+       which puts the estimate at 1.94%.
+     - serious
+     - The M7 straps of release 2.0 come every 2.7 µm from the start, and the
+       estimate was redone with the cells' density (Compact derivative,
+       Power grid and IR drop).
+     - signoff-compact, passed: VDD 1.38% at the high regfile, VSS 0.91%.
+   * - C2
+     - The track store and crossbar lose their 8.4 µm of height inside the
+       band, where the bus takes 31% of the M4 tracks, so gather wires and the
+       bus meet on M4 under the regfiles.
+     - serious
+     - None in the floorplan. The bus runs straight from pin to pin, and the
+       router is left to move gather wires to M6, which carried only the bus
+       in release 1.1. The global route's overflow and the gather paths' slack
+       judge it.
+     - compact-place-2, compact-1 and compact-repeat-a, passed: 0 congested gcells at placement and global route, and the gather ports met setup in signoff-compact.
+   * - C3
+     - Pins spread evenly at 78 nm land on M6 straps' rows, about one in eight
+       on M6.
+     - serious
+     - As in release 1.1 (Pass-through band), an M6 pin that meets a strap's
+       row is joined to its wire in the 1.08 µm margin outside the core, where
+       no strap runs.
+     - signoff-compact, passed: DRC and LVS, and 0 router markers.
+   * - C4
+     - The east stage column holds 3.4 bus bits a row instead of 2.85, next to
+       the repair buffers of the outputs, where release 1.1's longest M7 detours
+       were.
+     - serious
+     - None in the floorplan. The column keeps its 35% density and grows to
+       17.7 µm. Detailed-route markers and M7 wire in the column judge it.
+     - compact-repeat-a, passed: 0 markers after the route and both ECO routes. M7 carried 0.9 mm of signal wire in all (signoff-compact), the share in the column was not measured.
+   * - C5
+     - The plan's first figures took the rows between the lane SRAMs and the
+       regfiles from macro origin to origin (52.8 µm, not 44.4), the core less
+       the macros as 83% of release 1.1's area (81%), and did not give the
+       track store's depth.
+     - serious
+     - Fixed in the plan: 44.4 µm a side, 81% of the area, layer usage
+       scaled by 1.13, and the store at 72 entries a bank.
+     - Documents only. Placement of run compact-place-2 read M2 at 50.9% and
+       M4 at 42.1% in its global route estimate, against 54% and 46%
+       expected.
 
 The testbench has ten runs of the twelve that sign-off allows: workload,
 backpressure with seeds 1 and 2, regport, hold, reset_traffic, reset_transfer,

@@ -626,8 +626,9 @@ Hand-off views
 ==============
 
 ``make gds views`` builds every view of release 1.1 from its final routed
-database into ``build/djt/``, and ``make tag-sum`` builds those of release 1.2
-into ``build/djt_tag_sum/``, with the same file names. The GDS and the netlist
+database into ``build/djt/``, ``make tag-sum`` builds those of release 1.2
+into ``build/djt_tag_sum/``, and ``make compact`` those of release 2.0 into
+``build/djt_compact/``, with the same file names. The GDS and the netlist
 of each are the ones that sign-off's LVS and equivalence judged for that
 release (``files.gds`` and ``files.odb`` in ``signoff/djt.toml`` and
 ``signoff/djt_tag_sum.toml``). A chip takes one set whole.
@@ -645,6 +646,9 @@ release (``files.gds`` and ``files.odb`` in ``signoff/djt.toml`` and
    * - 1.2
      - sum bits 11:4
      - ``build/djt_tag_sum/final.gds``, ``build/djt_tag_sum/views/``
+   * - 2.0
+     - sum bits 11:4
+     - ``build/djt_compact/final.gds``, ``build/djt_compact/views/``
 
 Release 1.2 changes no cell, port, pin shape or clock-tree cell, so the two
 abstracts and pin orders are equal. The netlists differ in the D pins of the
@@ -732,6 +736,76 @@ the views are built. It fails when any of the following does not hold.
 abstract with one west pin moved to the east edge, on a copy of the GDS
 without one pin label, and on the FF model read in place of the SS one.
 
+
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative: release 1.2's function, the same ports,
+clocks, budgets and pin edges, in a smaller outline (Currant-DJT plan, Compact
+derivative, release 2.0). Its views are built by ``make compact`` into
+``build/djt_compact/``, with the same file names as those of releases 1.1 and
+1.2, and signed off by ``signoff/djt_compact.toml``. A chip takes one set
+whole. A chip that takes release 2.0 instead of release 1.2 sees the
+following changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - outline
+     - 193.86 × 96.93 µm
+     - 177.12 × 88.56 µm
+   * - pass-through pins, west and east
+     - y = 1.12 to 49.64 µm, about 95 nm apart
+     - y = 1.12 to 41.29 µm, about 78 nm apart
+   * - north and south pins
+     - in the plan's shares of the edge
+     - the same shares of the shorter edge, so every x differs
+   * - supply straps on M9
+     - 1.8 µm, rails every 3 µm
+     - the same pitch over the smaller outline
+   * - assumed bump pads
+     - ``signoff/djt_bumps.toml``
+     - ``signoff/djt_compact_bumps.toml``, 15 pads in the same checkerboard
+   * - timing models
+     - ``build/djt_tag_sum/views/``
+     - ``build/djt_compact/views/``, from the derivative's own layout
+
+The layers, the pin order and the edge of each port are those of release 1.2,
+so a chip netlist needs no change, but its floorplan and routing to the block
+do. Every figure of release 2.0's layout, its timing models included, is its
+own, since the layout shares no cell position with release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 1.2 (signoff-tag-sum)
+     - release 2.0 (signoff-compact)
+   * - setup at SS, hold
+     - +2.3 ps, +2.5 ps
+     - +1.1 ps, +6.3 ps
+   * - port registers from the mean clock arrival at SS
+     - 39.3 ps
+     - 43.6 ps
+   * - static drop, VDD and VSS
+     - 1.68%, 1.02%
+     - 1.38%, 0.91%
+   * - power in the workload
+     - 47.7 mW
+     - 47.2 mW
+
+In release 2.0 the worst ``VDD`` point is at the high jet-list regfile, and the
+drop holds for the pads of ``signoff/djt_compact_bumps.toml``. Its clock
+latency at SS is 327.4 ps, as in release 1.2 within 1 ps, so a chip that
+balances its clock to release 1.2's latency needs no change there.
+``runs/release_digest.txt`` holds release 2.0's digests too. A clean rebuild
+gives the same GDS and views, while its final database differs in its bytes
+(record Flow repeat).
 
 Not checked
 ===========

@@ -342,6 +342,79 @@ macros, and area is their area in µm².
      -
      - 0
      - 7,685
+   * - compact-place-1
+     - release 2.0 placed, 177.12 × 88.56 µm, release 1.1's grid
+     - 49,209
+     - −10.0
+     - −48.7
+     - −11.9
+     - 0
+     -
+     - 6,659
+   * - compact-place-2
+     - release 2.0 placed, M7 straps every 2.7 µm
+     - 49,219
+     - −5.0
+     - −39.0
+     - −11.6
+     - 0
+     -
+     - 6,663
+   * - compact-1
+     - clock trees on compact-place-2
+     -
+     - −30.4
+     - −908.5
+     - +11.2
+     -
+     -
+     - 7,637
+   * - compact-1
+     - global route, repaired
+     -
+     - −37.8
+     - −714.1
+     - +9.7
+     - 0
+     -
+     -
+   * - compact-1
+     - eco stage with twelve setup passes
+     -
+     - −0.8
+     - −0.8
+     - +6.1
+     -
+     - 0
+     -
+   * - compact-repeat-a
+     - release 2.0 from a fresh clone, eco stage at 3e692c5
+     - 56,291
+     - +1.1
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 7,720
+   * - compact-repeat-b
+     - release 2.0 from a fresh clone at a longer path, same DEF, GDS and
+       views as compact-repeat-a
+     - 56,291
+     - +1.1
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 7,720
+   * - signoff-compact
+     - sign-off of compact-repeat-a's build, verdict PASS
+     - 56,291
+     - +1.1
+     - 0.0
+     - +6.3
+     -
+     - 0
+     - 7,720
 
 The records:
 
@@ -367,6 +440,10 @@ The records:
   clean-tag-sum-2, -3 and -4, clean-tag-sum-eco-fix, sessions mirror-probe and
   eco-crash-probe)
 * `Output loads at the ports <output_loads.rst>`_ (session output-loads)
+* `Flow repeat <flow_repeat.rst>`_ (flow-repeat-a to -c4, -m, compact-repeat-a
+  and -b)
+* `Release 2.0: the compact derivative <compact.rst>`_ (compact-place-1 and
+  -2, compact-1, compact-repeat-a and -b)
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote,
 for djt in runs signoff-split and signoff-tag-sum (the same figures) and for

@@ -125,7 +125,7 @@ check-views-fault: $(BUILD_DIR)/views/djt.lef
 # Digests of the released databases, GDS and views (runs/release_digest.txt, written from the builds of the
 # release runs). check-release tells whether a rebuild is the released layout of both releases.
 RELEASE_DIGEST := runs/release_digest.txt
-RELEASE_DIRS    = 1.1=$(BUILD_DIR) 1.2=$(TAG_SUM_DIR)
+RELEASE_DIRS    = 1.1=$(BUILD_DIR) 1.2=$(TAG_SUM_DIR) 2.0=$(COMPACT_DIR)
 
 .PHONY: release-digest check-release check-release-fault
 

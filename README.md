@@ -28,6 +28,7 @@ by unit.
 |---|---|---|
 | 1.1 | max | Signed off: SIGNOFF PASS for djt in run signoff-split and again in run signoff-tag-sum. A clean checkout signs it off too (run clean-tag-sum-3), on a rebuild whose layout differs (see below). |
 | 1.2 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_tag_sum in run signoff-tag-sum, and from a clean checkout in run clean-tag-sum-3. An engineering change in metal alone on release 1.1's final database. |
+| 2.0 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_compact in run signoff-compact. Release 1.2's function in a 177.12 × 88.56 µm outline, laid out from synthesis; `make signoff` over all three levels from a clean checkout has not run yet. |
 
 The RTL of release 1.1 is frozen at TRACK_DEPTH 72, with the outline fixed at
 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Release 1.2
@@ -59,8 +60,12 @@ the two faults that its layout showed are fixed in `flow/eco.tcl` and
 bytes as before, and its layout then signed off (run clean-tag-sum-eco-fix).
 These fixes came after e1e08dc, and no clean-clone `make signoff` has run to
 its end since (run clean-tag-sum-4 was stopped in its route stage). So a clean
-checkout need not rebuild the released layout. That item stays open in
-`signoff/pending` (flow-repeat); the runs are in `runs/eco_tag_sum.rst`.
+checkout need not rebuild the released layout. The cause is OpenROAD's
+`optimize_mirroring`, which takes nets of equal length in the order of their
+memory addresses (`runs/flow_repeat.rst`). Release 2.0's fix would give
+release 1.1 another placement than the released one, so it is not applied
+there, and the item stays open in `signoff/pending` (flow-repeat); the runs
+are in `runs/eco_tag_sum.rst`.
 
 The targets below are the specification's, with release 1.1's figures.
 Release 1.2 meets them with the same figures, except that its sign-off slack
@@ -105,6 +110,45 @@ changes in each frozen item, 0 cells added, 16 nets rerouted, setup +4.6 ps at
 SS and hold +3.2 ps at FF, worst slew 315.9 ps at FF, and IR drop 1.68% and
 1.02%.
 
+### Release 2.0
+
+Release 2.0 is the compact derivative: release 1.2's function, ports, clocks
+and budgets in an outline from 55% starting utilization, built from synthesis
+by the base's stage scripts with the settings of `flow/djt_compact.mk` (`make
+compact`, six threads) and signed off by `signoff/djt_compact.toml`. Its plan
+is the section Compact derivative, release 2.0 of the Currant-DJT plan, and its
+record is `runs/compact.rst`.
+
+Run signoff-compact is `signoff run signoff/djt_compact.toml --record` at
+3e692c5 in the working tree, on the build of run compact-repeat-a (a fresh
+clone) whose eco stage and those after it were rerun there with the last fix
+of the ECO stages. It printed SIGNOFF PASS for djt_compact (29 checks passed),
+and every project check on its final layout passed with its fault test. Runs
+compact-repeat-a and compact-repeat-b, `make compact` on two fresh clones at
+paths of different length, built the same DEF, GDS and views: the
+mirror step of OpenROAD orders by memory address, and the derivative's flow
+mirrors the cells again in an order of its own (`flow/mirror.tcl`,
+`runs/flow_repeat.rst`). Their databases still differ in their bytes from the
+global route on. The items left open are in `signoff/pending`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Outline | 2:1, long side east-west, 55% starting utilization, at most 15,770 µm² | 177.12 × 88.56 µm (15,685.7 µm²), 54.8% at floorplan, 63.9% final | signoff-compact |
+| Setup at SS, hold | slack ≥ 0 | +1.1 ps at SS, +6.3 ps at FF | signoff-compact |
+| Worst slew | ≤ 320 ps | 318.5 ps at SS (scan-in of chain 15), 291.4 ps at FF | signoff-compact |
+| Port registers near the mean clock arrival | within 44.45 ps at every corner | 43.6 ps at SS, 35.9 ps at TT, 32.3 ps at FF | signoff-compact |
+| Static IR drop | ≤ 2% per rail | VDD 1.38% (9.7 mV), VSS 0.91% (6.4 mV) | signoff-compact |
+| Cells | about 48,000, at most 96,000 | 56,291 | signoff-compact |
+| SLVT share, hold buffers | ≤ 32%, < 8% of cell area | 9.8%, 6.71% | signoff-compact, `make compact-vt-mix` |
+| Power in the workload | estimate | 47.2 mW | signoff-compact |
+| Clock slew at every clock-tree pin | ≤ 60 ps | 51.7 ps at SS, 47.2 ps at FF | `make compact-check-clock-slew` |
+| Repeat | the same digests from two clean clones | the same GDS, views and DEF; the databases differ | compact-repeat-a and -b |
+
+The worst slew and the port-register spread are within 1.5 ps and 0.9 ps of
+their limits, nearer than the spread seen between rebuilds of release 1.1, so
+a rebuild's verdict can turn on them (`runs/compact.rst`, Margins of the
+repair targets).
+
 The runs are listed in `runs/runs.rst`, each with a short record; run
 signoff-split has `runs/signoff_split.rst`. The figures of the SRAM paths rest
 on typical-only macro models and are estimates, and so are power and IR drop,
@@ -133,7 +177,9 @@ fault test (`make latency-fault`), the flow through placement
 (`make ci-place`), `signoff run --early` on the placed database, the
 floorplan and scan check (`make check-floorplan`) with its own fault test
 (`make check-floorplan-fault`), the scan shift simulation (`make scan-shift`)
-and the threshold-voltage mix (`make vt-mix`). Beside these it makes release
+and the threshold-voltage mix (`make vt-mix`). Beside these it places release 2.0 (`make compact-place`) and runs
+`signoff run signoff/djt_compact.toml --early` and the floorplan, scan shift and
+Vt checks on its placed database, and it makes release
 1.2's patched copy, runs `signoff run signoff/djt_tag_sum.toml --only
 lock,design,bench,mutants,coverage` on it, synthesises it and runs `signoff
 run --early` on that synthesis. Each project check has a fault
