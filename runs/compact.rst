@@ -189,8 +189,8 @@ The project's checks on the final layout all passed in the working tree:
 0 of 9,182 pins over 60 ps in both modes), ``compact-scan-shift`` (16 chains,
 6,498 flops), ``compact-vt-mix`` (SLVT 9.8% of 56,291 cells, hold buffers
 6.71% of cell area), ``compact-four-state`` and ``compact-latency-fault``,
-and each fault target failed its bad input as it should. The checks of the
-views are listed in the README.
+``make compact-check-views``, and each fault target failed its bad input as
+it should (``compact-check-views-fault`` among them).
 
 Against release 1.2
 ===================

@@ -17,7 +17,7 @@ COMPACT_LEVEL      := LEVEL=djt_compact BUILD_DIR=$(COMPACT_DIR) CHECKS_DIR=$(CO
 # database or view fails the check itself.
 .PHONY: compact-check-floorplan compact-check-floorplan-fault compact-check-clock-slew compact-check-clock-slew-fault \
         compact-scan-shift compact-scan-shift-fault compact-vt-mix compact-vt-mix-fault compact-four-state \
-        compact-latency-fault compact-check-views
+        compact-latency-fault compact-check-views compact-check-views-fault
 
 compact-check-clock-slew compact-check-clock-slew-fault compact-check-views: THREADS = $(COMPACT_THREADS)
 
@@ -80,3 +80,7 @@ compact-latency-fault:
 
 compact-check-views:
 	@CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) scripts/check_views.sh $(COMPACT_CONFIG) $(COMPACT_DIR)/views $(COMPACT_CHECKS)/views
+
+# The views are taken as they stand (-o), so that the fault test never starts a stage of the flow.
+compact-check-views-fault:
+	@$(MAKE) --no-print-directory -o $(COMPACT_DIR)/views/djt.lef $(COMPACT_LEVEL) SIGNOFF_CONFIG=$(COMPACT_CONFIG) check-views-fault

@@ -123,7 +123,8 @@ Run signoff-compact is `signoff run signoff/djt_compact.toml --record` at
 3e692c5 in the working tree, on the build of run compact-repeat-a (a fresh
 clone) whose eco stage and those after it were rerun there with the last fix
 of the ECO stages. It printed SIGNOFF PASS for djt_compact (29 checks passed),
-and every project check on its final layout passed with its fault test. Runs
+and every project check on its final layout passed, each with its fault
+test failing as it should. Runs
 compact-repeat-a and compact-repeat-b, `make compact` on two fresh clones at
 paths of different length, built the same DEF, GDS and views: the
 mirror step of OpenROAD orders by memory address, and the derivative's flow
