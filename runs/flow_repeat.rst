@@ -185,13 +185,58 @@ their bytes from the global-route stage on (``route_global.odb``,
 ``routed.odb``, ``eco_routed.odb``, ``eco.odb``, ``final.odb``), while the DEF
 written from each is the same, every wire included. A database read and
 written again keeps its difference. The first differing bytes lie in the
-libraries' part of the file, and the file sizes differ by 48 bytes. The
-global-route stage is the first to run the detailed router's pin access
-(at six threads), whose access points are stored with the cells' masters, and
-the preferred access points of every instance pin were read equal in both.
-So the stored order of the access points is the likely difference, which was
-not shown. The final database's digest therefore does not repeat, while the
-layout, the GDS and the views do.
+libraries' part of the file, and the file sizes differ by 48 bytes.
+
+Sessions odb-pin-access, odb-stage-paths and odb-strip, each run in a folder
+under ``/var/cache/djt-build/odbrep`` with the compact level's settings, found
+where the difference comes from:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Session
+     - What ran
+     - Result
+   * - odb-pin-access
+     - ``pin_access`` alone on the compact ``cts.odb``, then ``write_db``:
+       twice at one thread, twice at six, and once at six in a folder with a
+       longer path and a 3 kB environment variable
+     - All five databases the same byte for byte, with 22,887 access points.
+       The first pin access of the stage repeats; the thread count and the
+       addresses do not move it.
+   * - odb-stage-paths
+     - The whole global-route stage (``flow/route_global.tcl``) on the same
+       ``cts.odb`` at three threads, in two folders whose paths differ by 44
+       characters; then ``pin_access`` once more and ``write_db`` again
+     - The two ``route_global.odb`` differ from the same byte as the clean
+       builds' (343,283) and the first holds 25,222 access points. The differing bytes
+       there are the lists of access points that a cell master keeps for each
+       of its pin-access patterns: the same 14 points, ids 24,067 to 24,080,
+       split 6 and 8 between two patterns in one database and 8 and 6 in the
+       other. These ids lie above the 22,887 of the first pin access, so they
+       were made by the pin access of the cells that the stage's repair adds
+       and resizes, whose patterns take their order from memory addresses.
+       The second ``pin_access`` adds to the data and leaves the difference.
+   * - odb-strip
+     - The released 2.0 ``final.odb`` and compact-repeat-b's, both from the
+       eco stage at 3e692c5: every access point destroyed in id order, then
+       every pin's preferred points and every master's pin-access lists
+       cleared and every pin-access index set to 0, then ``write_db``
+     - 30,298 access points removed from each. The two databases are then
+       the same byte for byte; before, 42.6 million bytes differed. Clearing
+       the masters' lists first, which frees the points in the lists' own
+       order, left 14 bytes different, in the freed slots.
+
+So the final databases differ only in the pin-access data that the router
+keeps with the masters and the instance pins, and every other object,
+placement, wire and property is stored alike. That data is the router's own
+cache: each detailed route runs its pin access again, and neither the DEF, the
+GDS nor the views carry it. Removing it before the final database is written
+would make the final digest repeat. That change is not in the flow: it
+changes release 2.0's final database after the clean runs that signed it off,
+and whether the sign-off command reads the access points was not tested. It
+stays open in ``signoff/pending`` (compact-database-repeat).
 
 Not tested
 ==========
