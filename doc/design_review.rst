@@ -7,14 +7,14 @@ finding was shown with a concrete failing case, and the Currant-DJT plan was
 fixed as given in the table. R1 to R14 come from that review, and S1 and S2
 from a second review of the revised plan. T1 to T8 come from a third review,
 of the pass-through band and the power grid that replaced the first floorplan
-after run signoff-first-pass. Its reviewer recomputed the band, the pin pitch
+after run signoff-first-pass. That review recomputed the band, the pin pitch
 and the grid's drop with a resistor model of the straps. E1 to E10 come from a
 fourth review, of the tag word of release 1.2 and of its engineering change on
-the layout of release 1.1, whose reviewer had the requirements and the plan
-alone. C1 to C5 come from a fifth review, of the plan's section for the
-compact derivative of release 2.0, whose reviewer had the requirements and that
-section alone and was asked for the commonest failures of floorplan, power,
-congestion and pins at the smaller outline. The last column names the testbench
+the layout of release 1.1, made from the requirements and the plan alone. C1
+to C5 come from a fifth review, of the plan's section for the compact
+derivative of release 2.0. It was made from the requirements and that section
+alone, and looked for the commonest failures of floorplan, power, congestion
+and pins at the smaller outline. The last column names the testbench
 run (``+test=NAME``), the check or the flow run (as named in the table of runs)
 that shows the fix, and whether it has passed.
 
@@ -339,20 +339,21 @@ that shows the fix, and whether it has passed.
        cells' density rises by 23%, not 20%, since the macros keep their area,
        which puts the estimate at 1.94%.
      - serious
-     - The M7 straps of release 2.0 come every 2.7 µm from the start, and the
-       estimate was redone with the cells' density (Compact derivative,
+     - The M7 straps of release 2.0 come every 2.7 µm from run compact-place-2
+       on (compact-place-1 had release 1.1's grid), and the estimate was redone with the cells' density (Compact derivative,
        Power grid and IR drop).
      - signoff-compact, passed: VDD 1.38% at the high regfile, VSS 0.91%.
    * - C2
      - The track store and crossbar lose their 8.4 µm of height inside the
-       band, where the bus takes 31% of the M4 tracks, so gather wires and the
+       band, where the bus takes 37% of the tracks across the band less the M6
+       straps (31% in release 1.1), so gather wires and the
        bus meet on M4 under the regfiles.
      - serious
      - None in the floorplan. The bus runs straight from pin to pin, and the
        router is left to move gather wires to M6, which carried only the bus
        in release 1.1. The global route's overflow and the gather paths' slack
        judge it.
-     - compact-place-2, compact-1 and compact-repeat-a, passed: 0 congested gcells at placement and global route, and the gather ports met setup in signoff-compact.
+     - compact-place-2, compact-1 and compact-repeat-a, passed: 0 congested gcells at placement and global route. The block's setup slack in signoff-compact was +1.1 ps, and the gather paths' own slack was not listed.
    * - C3
      - Pins spread evenly at 78 nm land on M6 straps' rows, about one in eight
        on M6.
@@ -368,7 +369,7 @@ that shows the fix, and whether it has passed.
      - serious
      - None in the floorplan. The column keeps its 35% density and grows to
        17.7 µm. Detailed-route markers and M7 wire in the column judge it.
-     - compact-repeat-a, passed: 0 markers after the route and both ECO routes. M7 carried 0.9 mm of signal wire in all (signoff-compact), the share in the column was not measured.
+     - compact-repeat-a: 0 markers after the route and both ECO routes. M7 carried 0.9 mm of signal wire in all (signoff-compact). The M7 wire in the column was not measured.
    * - C5
      - The plan's first figures took the rows between the lane SRAMs and the
        regfiles from macro origin to origin (52.8 µm, not 44.4), the core less

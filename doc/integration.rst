@@ -630,8 +630,9 @@ database into ``build/djt/``, ``make tag-sum`` builds those of release 1.2
 into ``build/djt_tag_sum/``, and ``make compact`` those of release 2.0 into
 ``build/djt_compact/``, with the same file names. The GDS and the netlist
 of each are the ones that sign-off's LVS and equivalence judged for that
-release (``files.gds`` and ``files.odb`` in ``signoff/djt.toml`` and
-``signoff/djt_tag_sum.toml``). A chip takes one set whole.
+release (``files.gds`` and ``files.odb`` in ``signoff/djt.toml``,
+``signoff/djt_tag_sum.toml`` and ``signoff/djt_compact.toml``). A chip takes
+one set whole.
 
 .. list-table::
    :header-rows: 1
@@ -661,7 +662,8 @@ figures lay within 0.4 ps of release 1.1's at every port and both corners.
 
 ``runs/release_digest.txt`` holds the SHA-256 digest of each release's final
 database, GDS and views as signed off (release 1.1 from run signoff-split,
-release 1.2 from run signoff-tag-sum). The GDS is hashed without the dates in
+release 1.2 from run signoff-tag-sum, release 2.0 from run signoff-compact).
+The GDS is hashed without the dates in
 its library and structure headers and the SPEF without its ``*DATE`` line.
 ``make check-release`` compares a build with them, file by file. A rebuild
 from the sources can differ from the release and still sign off (record
@@ -801,9 +803,9 @@ own, since the layout shares no cell position with release 1.1.
 
 In release 2.0 the worst ``VDD`` point is at the high jet-list regfile, and the
 drop holds for the pads of ``signoff/djt_compact_bumps.toml``. Its clock
-latency at SS is 327.4 ps, as in release 1.2 within 1 ps, so a chip that
-balances its clock to release 1.2's latency needs no change there.
-``runs/release_digest.txt`` holds release 2.0's digests too. A clean rebuild
+latency at SS is 327.4 ps in run signoff-compact, against 328.2 ps for release
+1.2 in run signoff-tag-sum, so a chip that balances its clock to release 1.2's
+latency needs no change there. A clean rebuild
 gives the same GDS and views, while its final database differs in its bytes
 (record Flow repeat).
 

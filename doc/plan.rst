@@ -1402,7 +1402,7 @@ The grid keeps its layers and widths (see Power grid), and the M9 straps
 remain the supply pins. The M7 straps come every 2.7 µm instead of 5.4 µm,
 for the reason given below. The bumps are assumed as before, 16 µm pads
 every 50 µm on each rail's diagonal, centred on the block, which gives 15
-pads, 8 of VDD and 7 of VSS, as on release 1.1. Their feed points on the M9
+pads, 7 of VDD and 8 of VSS, as on release 1.1. Their feed points on the M9
 straps are written by ``make bumps`` at level ``djt_compact`` into
 ``signoff/djt_compact_bumps.toml``.
 

@@ -1,5 +1,4 @@
-# Settings of release 2.0, the compact derivative: release 1.2's function in an outline from 55% starting
-# utilization. Only what differs from the base is set here; every stage script is the base's.
+# compact derivative, release 2.0
 include flow/djt.mk
 
 # release 1.2's patched sources, made by the base level (make tag-sum-source)
@@ -11,8 +10,8 @@ THREADS               := 6
 # floorplan
 CORE_UTILIZATION      := 55
 
-# Rebuilds of release 1.1 spread by 3 ps of setup and hold and 32 ps of worst slew at sign-off, so each repair
-# aims past the release's targets by more than that.
+# Rebuilds of release 1.1 spread by 2.3 ps of setup, 2.9 ps of hold and 32 ps of worst slew at sign-off. The setup
+# and hold targets sit 4 ps or more past the release's, and the slew targets 15 ps, which is less than that spread.
 SETUP_MARGIN_PS       := 8
 HOLD_MARGIN_PS        := 14
 ECO_SPLIT_SLEW_PS     := 300

@@ -132,8 +132,9 @@ pass fix and twelve setup passes). Each restart reran only the stage whose
 inputs had changed. The flow repeat record gives the comparison of the two
 builds.
 
-Both clean builds gave the same layout, GDS and views, and the same stage
-logs. The ECO stages of the clean layout went as on compact-1, with the
+Both clean builds gave the same layout, GDS and views. Their stage logs were
+the same except for the mirror count of ``optimize_mirroring`` in the place
+stage (16,679 and 16,680), which the mirror session then undoes. The ECO stages of the clean layout went as on compact-1, with the
 stronger split buffer:
 
 .. code-block:: text
@@ -144,7 +145,8 @@ stronger split buffer:
    eco: pass 12, 3 failing endpoints, 0 cells swapped to SLVT
    eco: patched, setup at SS, WNS -0.1 ps, TNS -0.1 ps, worst at u_lane0.y_cosine_high[23]_reg/D -0.1
 
-Sign-off of compact-repeat-a's build, run in its clone, read the same:
+Run compact-repeat-a-signoff, ``signoff run signoff/djt_compact.toml`` on
+compact-repeat-a's build in its clone, read the same:
 ``fail setup/func/SS: -0.000101 ns, u_cfg.beam_y[4]_reg/QN to
 u_lane0.y_cosine_high[23]_reg/D; 1 of 13488 endpoints miss``, with every
 other check passing, IR drop and DRC included. The path was all SLVT, and its

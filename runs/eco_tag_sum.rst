@@ -218,11 +218,11 @@ at the same place, which gave the stage's "HPWL before" to the 0.1 µm, and ran
 which is clean-tag-sum-3's placement to the line and differs from
 signoff-split's in its mirrored flip-flop. On cts.odb the session's DEF is
 clean-tag-sum-2's clock-tree placement to the line. So the step gives one
-result when it runs alone, and another at times inside a stage; what in the
-stage's state moves it was not found. Running it in a session of its own in
-the stages may make the flow repeat, but that was not tried in the flow: it
-would change release 1.1's placement (one flip-flop at least), which is
-frozen. This stays in ``signoff/pending``.
+result when it runs alone, and another at times inside a stage. The cause
+and the fix that release 2.0's flow carries were found later and are given in
+the Flow repeat record (Cause, Fix). The fix is not applied to release 1.1,
+whose placement would change by one flip-flop, so this stays in
+``signoff/pending``.
 
 A layout that differs can still sign off. Run clean-tag-sum-3's release 1.1
 split two nets in eco_route (``_06570_`` and ``net8637``) and swapped 591
@@ -281,9 +281,10 @@ records of runs signoff-split and signoff-tag-sum.
 Not checked
 ===========
 
-``runs/release_digest.txt`` holds the digests of both releases' databases,
+``runs/release_digest.txt`` holds the digests of the releases' databases,
 GDS and views as signed off in the working tree (release 1.1 from run
-signoff-split, release 1.2 from run signoff-tag-sum), and ``make
+signoff-split, release 1.2 from run signoff-tag-sum, and later release 2.0
+from run signoff-compact), and ``make
 check-release`` compares a build with them. A clean checkout need not rebuild
 that release 1.1 (see Clean run), and release 1.2 is made on whatever release
 1.1 the build holds. Antennas are not judged on ASAP7. The block has no

@@ -66,7 +66,11 @@ Runs
 Every place run read the released ``scan.odb`` (or the compact level's, for
 the fix) with equal stage stamps, and ran ``make place`` alone at the level's
 thread count (8 for release 1.1, 6 for the compact level). Other work ran on
-the machine beside them.
+the machine beside them. Runs flow-repeat-c1 to -c4 ran on a working copy in
+which the compact level still had release 1.1's power grid (M7 straps every
+5.4 µm, as in run compact-place-1) and an earlier form of the fix
+(``mirror_cells`` inside the stage scripts), so their figures are not those of
+the released flow.
 
 .. list-table::
    :header-rows: 1
@@ -247,4 +251,6 @@ Not tested
 - An OpenROAD build with the upstream change.
 - Other places where the tool orders by address. The same upstream change
   names buffer sizing in ``rsz`` among them. In the compact clean runs every
-  stage's log and DEF were equal with the fix.
+  stage's DEF was equal with the fix, and so was every log but the place
+  stage's, whose ``optimize_mirroring`` count differed by one before the
+  mirror session undid it.

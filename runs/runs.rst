@@ -406,6 +406,16 @@ macros, and area is their area in µm².
      - 0
      - 0
      - 7,720
+   * - compact-repeat-a-signoff
+     - sign-off of compact-repeat-a's build before the eco stage's leaf swap,
+       verdict FAIL (1 of 13,488 endpoints at −0.1 ps)
+     - 56,291
+     - −0.1
+     - −0.1
+     -
+     -
+     - 0
+     -
    * - signoff-compact
      - sign-off of compact-repeat-a's build, verdict PASS
      - 56,291
@@ -446,5 +456,6 @@ The records:
   -2, compact-1, compact-repeat-a and -b)
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote,
-for djt in runs signoff-split and signoff-tag-sum (the same figures) and for
-djt_tag_sum in run signoff-tag-sum. Later runs are compared with them.
+for djt in runs signoff-split and signoff-tag-sum (the same figures), for
+djt_tag_sum in run signoff-tag-sum and for djt_compact in run signoff-compact.
+Later runs are compared with them.

@@ -123,7 +123,7 @@ check-views-fault: $(BUILD_DIR)/views/djt.lef
 	[ $$missed = 0 ] && echo "check views fault: PASS, the check failed on each bad view as it should"
 
 # Digests of the released databases, GDS and views (runs/release_digest.txt, written from the builds of the
-# release runs). check-release tells whether a rebuild is the released layout of both releases.
+# release runs). check-release tells whether a rebuild is the released layout of each release.
 RELEASE_DIGEST := runs/release_digest.txt
 RELEASE_DIRS    = 1.1=$(BUILD_DIR) 1.2=$(TAG_SUM_DIR) 2.0=$(COMPACT_DIR)
 
