@@ -46,11 +46,12 @@ $(BUILD_DIR)/eco.sha256: $(BUILD_DIR)/eco_routed.odb $(SDC_FILES) flow/common.tc
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sha256
 	$(call run_stage,eco,$(call MEASURED,eco) $(OPENROAD) -log $(BUILD_DIR)/eco.log flow/eco.tcl)
 
-$(BUILD_DIR)/finish.sha256: $(BUILD_DIR)/eco.odb $(SDC_FILES) flow/common.tcl flow/finish.tcl FORCE
+$(BUILD_DIR)/finish.sha256: $(BUILD_DIR)/eco.odb $(SDC_FILES) flow/common.tcl flow/finish.tcl $(ACCESS_CLEAR_SCRIPT) FORCE
 	$(call stamp,$(COMMON_SETTINGS) $(FINISH_SETTINGS))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.sha256
 	$(call run_stage,finish,$(call MEASURED,finish) $(OPENROAD) -log $(BUILD_DIR)/finish.log flow/finish.tcl)
+	$(if $(ACCESS_CLEAR_SCRIPT),$(call run_stage,clear_access,$(OPENROAD) -log $(BUILD_DIR)/clear_access.log $(ACCESS_CLEAR_SCRIPT)))
 
 $(BUILD_DIR)/gds.sha256: $(BUILD_DIR)/final.odb flow/gds.py FORCE
 	$(call stamp,$(COMMON_SETTINGS) $(GDS_SETTINGS))

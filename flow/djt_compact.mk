@@ -37,3 +37,8 @@ ECO_SPLIT_BUFFER      := BUFx12f_ASAP7_75t_SL
 # takes over (u_lane0.y_cosine_high[23] from a beam register in run compact-1, -10.2 ps after six passes).
 ECO_SETUP_PASSES      := 12
 ECO_EARLY_LEAVES      := 1
+
+# finish
+# The final database goes without the router's pin-access points (flow/clear_access.tcl), whose stored order
+# follows memory addresses, so that a clean rebuild writes it byte for byte.
+ACCESS_CLEAR_SCRIPT   := flow/clear_access.tcl
