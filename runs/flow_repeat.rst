@@ -236,11 +236,31 @@ So the final databases differ only in the pin-access data that the router
 keeps with the masters and the instance pins, and every other object,
 placement, wire and property is stored alike. That data is the router's own
 cache: each detailed route runs its pin access again, and neither the DEF, the
-GDS nor the views carry it. Removing it before the final database is written
-would make the final digest repeat. That change is not in the flow: it
-changes release 2.0's final database after the clean runs that signed it off,
-and whether the sign-off command reads the access points was not tested. It
-stays open in ``signoff/pending`` (compact-database-repeat).
+GDS nor the views carry it.
+
+The compact level's finish stage now ends in a session of its own,
+``flow/clear_access.tcl`` (``ACCESS_CLEAR_SCRIPT``, unset at the base level),
+which removes the data in odb-strip's order and writes ``final.odb`` again.
+The DEF, netlist and parasitics are written before it and do not change.
+Rerun from the finish stage at 33c6b58, compact-repeat-b's build and the
+working tree's (compact-repeat-a's build with its eco stage rerun) wrote the
+same ``final.odb`` byte for byte, and the same GDS and views as before:
+
+.. code-block:: text
+
+   clear_access: 30298 access points removed, pin-access patterns 0 to 3 in use
+   release digest: PASS 2.0 final.gds
+   release digest: PASS 2.0 views/djt.lef
+   ...
+   release digest: FAIL 2.0 final.odb: .../final.odb differs from the release
+
+The last line compares compact-repeat-b's new database with the digest of
+the one before the change. Run compact-repeat-b-clear, ``signoff run
+signoff/djt_compact.toml`` on compact-repeat-b's rerun build, printed
+``SIGNOFF PASS djt_compact: 30 passed`` with the same figures as run
+signoff-compact (setup +1.1 ps, hold +6.3 ps, cell area 7,720.5 µm²). The verdict and
+figures did not change without the access points. Release 2.0's digests in
+``runs/release_digest.txt`` now name the database without them.
 
 Not tested
 ==========
