@@ -805,9 +805,11 @@ In release 2.0 the worst ``VDD`` point is at the high jet-list regfile, and the
 drop holds for the pads of ``signoff/djt_compact_bumps.toml``. Its clock
 latency at SS is 327.4 ps in run signoff-compact, against 328.2 ps for release
 1.2 in run signoff-tag-sum, so a chip that balances its clock to release 1.2's
-latency needs no change there. A clean rebuild
-gives the same GDS and views, while its final database differs in its bytes
-(record Flow repeat).
+latency needs no change there. Clean rebuilds of release 2.0 give the
+released final database, GDS and views byte for byte (runs
+compact-repeat-b-clear and clean-three-levels-clear). Its final database
+holds no pin-access points of the router, which a detailed route computes
+again when it needs them.
 
 Not checked
 ===========

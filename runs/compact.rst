@@ -43,10 +43,11 @@ before any clock tree.
 
 The placement estimate of compact-place-2 used 50.9% of M2, 43.5% of M3,
 42.1% of M4, 9.8% of M5, 33.8% of M6 and 0.6% of M7, against 54%, 46%, 46%,
-11%, 30% and under 1% expected in the plan. The placed picture of the clean
-clone build below (``runs/compact_placed_units.png``) shows the same
-arrangement of units as release 1.1's, with the track store in the centre and
-the crossbar under the regfiles.
+11%, 30% and under 1% expected in the plan. The clean clone's placed layout
+(``runs/compact_placed.png``) and its final layout by unit
+(``runs/compact_final_units.png``) show the same arrangement of units as
+release 1.1's, with the track store in the centre and the crossbar under the
+regfiles.
 
 Development run compact-1
 =========================
@@ -300,3 +301,45 @@ The derivative's flow aims further at each stage.
 The slew targets leave 20 to 25 ps to the limit, short of the 32 ps spread,
 and a single-load net is not split at all. The setup target is not reached
 where a path is all SLVT, as on run compact-1's worst path.
+
+The spread above comes from rebuilds that parted at the mirror step. Release
+2.0's flow mirrors in an order of its own, and its three clean builds, at
+three paths of different length, gave the same layout and figures (see Clean
+three-level run). A rebuild on this machine therefore does not move the
+margins. Rebuilds with another OpenROAD build or thread count were not
+tried.
+
+Clean three-level run
+=====================
+
+Run clean-three-levels is ``make signoff`` in one invocation on a fresh clone
+of 4ad6274, beside the locked limits, with an empty HOME. Release 1.1 was
+built at eight threads and release 2.0 beside it at six. It took 2 h 41 min
+and printed ``make signoff: 38 passed, 0 failed``, with SIGNOFF PASS for djt
+(29 passed), djt_tag_sum (31 passed) and djt_compact (30 passed). The steps
+and verdicts are copied in ``runs/clean_three_levels.txt``.
+
+.. code-block:: text
+
+   PASS signoff/build (6205 s)
+   PASS signoff/signoff-run (637 s)
+   PASS signoff/tag-sum-signoff-run (650 s)
+   PASS signoff/compact-build (8213 s)
+   PASS signoff/compact-signoff-run (683 s)
+   make signoff: 38 passed, 0 failed
+
+Each level's figures equal those of its release run: setup +2.3 ps and hold
++2.5 ps for releases 1.1 and 1.2, and +1.1 ps and +6.3 ps for release 2.0,
+with 56,291 cells, IR drop 1.38%, port registers 43.6 ps, SLVT 9.8% and hold
+buffers 6.71%. The clone's release 2.0 DEF, GDS and views are the released
+ones (``release_digest.py check``), and so are release 1.1's and 1.2's GDS
+and views. Its ``final.odb`` files differ from the released ones in the
+pin-access data alone (record Flow repeat, Databases after the global route).
+
+The finish stage then gained its clear session (33c6b58). Run
+clean-three-levels-clear is ``make signoff`` in the same clone at eae84dc,
+where only release 2.0's finish, GDS and view stages ran again, and every
+check and sign-off run was repeated. In 41 min it printed ``make signoff: 38
+passed, 0 failed`` with the same verdicts and figures, and the clone's release
+2.0 ``final.odb``, GDS and views matched ``runs/release_digest.txt`` file for
+file.

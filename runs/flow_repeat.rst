@@ -262,6 +262,20 @@ signoff-compact (setup +1.1 ps, hold +6.3 ps, cell area 7,720.5 µm²). The verd
 figures did not change without the access points. Release 2.0's digests in
 ``runs/release_digest.txt`` now name the database without them.
 
+Run clean-three-levels (``make signoff`` on a fresh clone of 4ad6274, before
+the clear session) built release 2.0's released DEF, GDS and views at a third
+path. Rerun from the finish stage at eae84dc in run clean-three-levels-clear,
+that clone wrote the released ``final.odb`` byte for byte, so release 2.0's
+final database, GDS and views repeat in three clean clones at paths of
+different length.
+
+The same clean run also rebuilt release 1.1's released GDS and views, so its
+place and clock-tree stages took the released mirror result this time. Its
+``final.odb`` differed from the released one, and with the odb-strip session
+applied to both (31,403 access points removed from each) the two were the same
+byte for byte. Release 1.1 keeps its released database, with the pin-access
+data in it, since the clear session would change its digest.
+
 Not tested
 ==========
 

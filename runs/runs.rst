@@ -425,6 +425,44 @@ macros, and area is their area in µm².
      -
      - 0
      - 7,720
+   * - compact-repeat-b-clear
+     - compact-repeat-b's build rerun from the finish stage with the clear
+       session, and its sign-off, verdict PASS
+     - 56,291
+     - +1.1
+     - 0.0
+     - +6.3
+     -
+     - 0
+     - 7,720
+   * - clean-three-levels
+     - ``make signoff`` on a fresh clone of 4ad6274, release 1.1
+     - 55,633
+     - +2.3
+     - 0.0
+     - +2.5
+     - 0
+     - 0
+     - 7,683
+   * - clean-three-levels
+     - the same run, release 2.0
+     - 56,291
+     - +1.1
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 7,720
+   * - clean-three-levels-clear
+     - ``make signoff`` again in that clone at eae84dc, release 2.0 rebuilt
+       from its finish stage
+     - 56,291
+     - +1.1
+     - 0.0
+     - +6.3
+     -
+     - 0
+     - 7,720
 
 The records:
 
@@ -451,9 +489,11 @@ The records:
   eco-crash-probe)
 * `Output loads at the ports <output_loads.rst>`_ (session output-loads)
 * `Flow repeat <flow_repeat.rst>`_ (flow-repeat-a to -c4, -m, compact-repeat-a
-  and -b)
+  and -b, compact-repeat-b-clear, sessions odb-pin-access, odb-stage-paths and
+  odb-strip)
 * `Release 2.0: the compact derivative <compact.rst>`_ (compact-place-1 and
-  -2, compact-1, compact-repeat-a and -b)
+  -2, compact-1, compact-repeat-a and -b, compact-repeat-a-signoff,
+  signoff-compact, clean-three-levels and clean-three-levels-clear)
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote,
 for djt in runs signoff-split and signoff-tag-sum (the same figures), for

@@ -26,9 +26,9 @@ by unit.
 
 | Release | Tag word bits 25:18 | Status |
 |---|---|---|
-| 1.1 | max | Signed off: SIGNOFF PASS for djt in run signoff-split and again in run signoff-tag-sum. A clean checkout signs it off too (run clean-tag-sum-3), on a rebuild whose layout differs (see below). |
-| 1.2 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_tag_sum in run signoff-tag-sum, and from a clean checkout in run clean-tag-sum-3. An engineering change in metal alone on release 1.1's final database. |
-| 2.0 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_compact in run signoff-compact. Release 1.2's function in a 177.12 × 88.56 µm outline, laid out from synthesis; `make signoff` over all three levels from a clean checkout has not run yet. |
+| 1.1 | max | Signed off: SIGNOFF PASS for djt in runs signoff-split and signoff-tag-sum, and from a clean checkout in run clean-three-levels, whose rebuild has the released GDS and views. |
+| 1.2 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_tag_sum in run signoff-tag-sum, and from a clean checkout in runs clean-tag-sum-3 and clean-three-levels. An engineering change in metal alone on release 1.1's final database. |
+| 2.0 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_compact in runs signoff-compact, clean-three-levels and clean-three-levels-clear. Release 1.2's function in a 177.12 × 88.56 µm outline, laid out from synthesis. Three clean clones build the same final database, GDS and views. |
 
 The RTL of release 1.1 is frozen at TRACK_DEPTH 72, with the outline fixed at
 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Release 1.2
@@ -45,27 +45,28 @@ failed" for the project's checks on both layouts. The released databases,
 GDS and views are those of this tree; their digests are in
 `runs/release_digest.txt` (`make check-release`).
 
-Run clean-tag-sum-3 is `make signoff` in one invocation on a fresh clone of
-e1e08dc, beside the locked limits, with an empty HOME, at eight threads. In
-3 h 49 min it printed SIGNOFF PASS for djt (29 passed) and for djt_tag_sum (31
-passed) and "24 passed, 0 failed" for the project's checks on both layouts.
-Its release 1.1 is another layout than signoff-split's: `optimize_mirroring`
-at the end of the place stage mirrored one flip-flop fewer, and every later
-stage differed (setup +4.6 ps, hold +3.2 ps, worst slew 315.9 ps at FF against
-the limit of 320). The other clean-clone runs split in the same step, in the
-clock-tree stage. Run clean-tag-sum-2 signed off both releases with the
-released GDS and views. Run clean-tag-sum stopped in release 1.1's eco stage;
-the two faults that its layout showed are fixed in `flow/eco.tcl` and
-`flow/eco_route.tcl`, whose outputs on signoff-split's layout are the same
-bytes as before, and its layout then signed off (run clean-tag-sum-eco-fix).
-These fixes came after e1e08dc, and no clean-clone `make signoff` has run to
-its end since (run clean-tag-sum-4 was stopped in its route stage). So a clean
-checkout need not rebuild the released layout. The cause is OpenROAD's
-`optimize_mirroring`, which takes nets of equal length in the order of their
-memory addresses (`runs/flow_repeat.rst`). Release 2.0's fix would give
-release 1.1 another placement than the released one, so it is not applied
-there, and the item stays open in `signoff/pending` (flow-repeat); the runs
-are in `runs/eco_tag_sum.rst`.
+Run clean-three-levels is `make signoff` in one invocation on a fresh clone of
+4ad6274, beside the locked limits, with an empty HOME. Release 1.1 was built
+at eight threads and release 2.0 beside it at six. In 2 h 41 min it printed
+SIGNOFF PASS for djt (29 passed), djt_tag_sum (31 passed) and djt_compact (30
+passed), and "38 passed, 0 failed" for the project's checks on all three
+layouts (`runs/clean_three_levels.txt`). Its release 1.1 and 1.2 have the
+released GDS and views and the released figures. Release 1.1's database
+differs from the released one only in the router's pin-access data (record
+Flow repeat, Databases after the global route), and release 1.2's was not
+compared that way.
+
+A clean checkout need not rebuild release 1.1's layout, though. Run
+clean-tag-sum-3, the same command on a fresh clone of e1e08dc, built another
+layout that also signed off: `optimize_mirroring` at the end of the place
+stage mirrored one flip-flop fewer, and every later stage differed (setup +4.6
+ps, hold +3.2 ps, worst slew 315.9 ps at FF against the limit of 320). The
+step takes nets of equal length in the order of their memory addresses
+(record Flow repeat, Cause). Release 2.0's fix would give release 1.1 another
+placement than the released one, so it is not applied there, and the item
+stays open in `signoff/pending` (flow-repeat). The earlier clean runs are
+described in the run record Release 1.2: tag word change in metal alone
+(Clean run).
 
 The targets below are the specification's, with release 1.1's figures.
 Release 1.2 meets them with the same figures, except that its sign-off slack
@@ -102,7 +103,7 @@ the plan of the change (Currant-DJT plan, Engineering change for release 1.2).
 | Cells added | 0 | 0, and 0 removed, resized or moved | signoff-tag-sum |
 | Nets rerouted | at most 16 | 16 | signoff-tag-sum |
 | Frozen since release 1.1 | ports, pins, pin order, outline, clock tree, placement, base layers | 0 changes in each | signoff-tag-sum |
-| Setup at SS, hold at FF | slack ≥ 0 | +2.3 ps and +2.5 ps, as in release 1.1; tag bits 25:18 at 550.8 ps and 33.6 ps | signoff-tag-sum |
+| Setup at SS, hold at FF | slack ≥ 0 | +2.3 ps and +2.5 ps, as in release 1.1; tag bits 25:18 at 550.8 ps and 33.6 ps | signoff-tag-sum; tag bits from eco-tag-sum |
 | Slew, IR drop, DRC, LVS | as release 1.1 | worst slew 298.3 ps at SS and 298.8 ps at FF, VDD 1.68% and VSS 1.02%, 0 router and DRC markers, LVS passes | signoff-tag-sum |
 
 Run clean-tag-sum-3 met the same goals on its own rebuild of release 1.1: 0
@@ -117,41 +118,56 @@ and budgets in an outline from 55% starting utilization, built from synthesis
 by the base's stage scripts with the settings of `flow/djt_compact.mk` (`make
 compact`, six threads) and signed off by `signoff/djt_compact.toml`. Its plan
 is the section Compact derivative, release 2.0 of the Currant-DJT plan, and its
-record is `runs/compact.rst`.
+run record is Release 2.0: the compact derivative.
+
+![Final layout of release 2.0, cells coloured by unit](runs/compact_final_units.png)
+
+The picture shows release 2.0's final layout, the build of run signoff-compact,
+with its cells coloured by unit, drawn by `flow/unit_image.py`. Its placed
+layout is `runs/compact_placed.png`.
 
 Run signoff-compact is `signoff run signoff/djt_compact.toml --record` at
 3e692c5 in the working tree, on the build of run compact-repeat-a (a fresh
 clone) whose eco stage and those after it were rerun there with the last fix
-of the ECO stages. It printed SIGNOFF PASS for djt_compact (29 checks passed),
-and every project check on its final layout passed, each with its fault
-test failing as it should. Runs
-compact-repeat-a and compact-repeat-b, `make compact` on two fresh clones at
-paths of different length, built the same DEF, GDS and views: the
-mirror step of OpenROAD orders by memory address, and the derivative's flow
-mirrors the cells again in an order of its own (`flow/mirror.tcl`,
-`runs/flow_repeat.rst`). Their databases still differ in their bytes from the
-global route on. The items left open are in `signoff/pending`.
+of the ECO stages. It printed SIGNOFF PASS for djt_compact (29 checks passed).
+Run clean-three-levels built release 2.0 from synthesis in a fresh clone, at
+the same time as release 1.1, and signed it off with every project check on
+its layout and each fault test failing as it should. Its layout, GDS and
+views are the released ones.
+
+OpenROAD's mirror step orders by memory address, so the derivative's flow
+mirrors the cells again in an order of its own (`flow/mirror.tcl`). The
+router's pin-access points are also stored in an order that follows memory
+addresses, and the finish stage removes them from the final database
+(`flow/clear_access.tcl`). With both, compact-repeat-b, the working tree's
+build and the clone of clean-three-levels, at three paths of different
+length, wrote the same final database, GDS and views byte for byte (record
+Flow repeat, Databases after the global route). Run clean-three-levels-clear
+is `make signoff` in that clone again at eae84dc, after the clear session
+was added, and it signed off all three levels again. The items left open are
+in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | 2:1, long side east-west, 55% starting utilization, at most 15,770 µm² | 177.12 × 88.56 µm (15,685.7 µm²), 54.8% at floorplan, 63.9% final | signoff-compact |
-| Setup at SS, hold | slack ≥ 0 | +1.1 ps at SS, +6.3 ps at FF | signoff-compact |
-| Worst slew | ≤ 320 ps | 318.5 ps at SS (scan-in of chain 15), 291.4 ps at FF | signoff-compact |
-| Port registers near the mean clock arrival | within 44.45 ps at every corner | 43.6 ps at SS, 35.9 ps at TT, 32.3 ps at FF | signoff-compact |
-| Static IR drop | ≤ 2% per rail | VDD 1.38% (9.7 mV), VSS 0.91% (6.4 mV) | signoff-compact |
-| Cells | about 48,000, at most 96,000 | 56,291 | signoff-compact |
-| SLVT share, hold buffers | ≤ 32%, < 8% of cell area | 9.8%, 6.71% | signoff-compact, `make compact-vt-mix` |
-| Power in the workload | estimate | 47.2 mW | signoff-compact |
-| Clock slew at every clock-tree pin | ≤ 60 ps | 51.7 ps at SS, 47.2 ps at FF | `make compact-check-clock-slew` |
-| Repeat | the same digests from two clean clones | the same GDS, views and DEF; the databases differ | compact-repeat-a and -b |
+| Outline | 2:1, long side east-west, 55% starting utilization, at most 15,770 µm² | 177.12 × 88.56 µm (15,685.7 µm²), 54.8% at floorplan, 63.9% final | signoff-compact, clean-three-levels |
+| Setup at SS, hold | slack ≥ 0 | +1.1 ps at SS, +6.3 ps at FF | signoff-compact, clean-three-levels |
+| Worst slew | ≤ 320 ps | 318.5 ps at SS (scan-in of chain 15), 291.4 ps at FF | signoff-compact, clean-three-levels |
+| Port registers near the mean clock arrival | within 44.45 ps at every corner | 43.6 ps at SS, 35.9 ps at TT, 32.3 ps at FF | signoff-compact, clean-three-levels |
+| Static IR drop | ≤ 2% per rail | VDD 1.38% (9.7 mV), VSS 0.91% (6.4 mV) | signoff-compact, clean-three-levels |
+| Cells | about 48,000, at most 96,000 | 56,291 | signoff-compact, clean-three-levels |
+| SLVT share, hold buffers | ≤ 32%, < 8% of cell area | 9.8%, 6.71% | signoff-compact, clean-three-levels, `make compact-vt-mix` |
+| Power in the workload | estimate | 47.2 mW | signoff-compact, clean-three-levels |
+| Clock slew at every clock-tree pin | ≤ 60 ps | 51.7 ps at SS, 47.2 ps at FF, 0 of 9,182 pins over | clean-three-levels, `make compact-check-clock-slew` |
+| Repeat | the same digests from two clean clones | the same final database, GDS and views from three clones at paths of different length | compact-repeat-b-clear, clean-three-levels-clear |
 
 The worst slew and the port-register spread are within 1.5 ps and 0.9 ps of
-their limits, nearer than the spread seen between rebuilds of release 1.1, so
-a rebuild's verdict can turn on them (`runs/compact.rst`, Margins of the
-repair targets).
+their limits. That is nearer than the spread seen between rebuilds of release
+1.1, but release 2.0's rebuilds on this machine give the same layout, so they
+do not move these figures (run record Release 2.0: the compact derivative,
+Margins of the repair targets). The item stays open as compact-margins.
 
-The runs are listed in `runs/runs.rst`, each with a short record; run
-signoff-split has `runs/signoff_split.rst`. The figures of the SRAM paths rest
+The runs are listed in the table of runs (Runs), each with a short record, and
+run signoff-split has the record Net split on the routed layout and sign-off. The figures of the SRAM paths rest
 on typical-only macro models and are estimates, and so are power and IR drop,
 since the macros' power is their Liberty figure with the specification's
 figure added. The one surviving mutant inverts the clock of one store entry's
@@ -220,19 +236,23 @@ pins on release 1.1's final database, `eco/route_nets.py` routes the changed
 nets with every other wire held, and release 1.1's finish, GDS and view scripts
 complete the database.
 
-The whole sign-off, which takes about three hours on eight threads:
+The whole sign-off of the three releases, which took 2 h 41 min from a clean
+checkout in run clean-three-levels:
 
     make signoff
 
-It builds to GDS and the views, reads the views back (`make check-views`),
-runs `signoff run signoff/djt.toml` in full and then the project's checks on
-the routed layout: floorplan and scan targets, clock slew at every clock-tree
-pin at SS and FF in both modes (`make check-clock-slew`), scan shift, Vt mix
-and hold buffers, the four-state simulation and the latency assertion, each
-with its fault test. It fails unless the verdict is SIGNOFF PASS and every
-check passes. It then builds release 1.2 (`make tag-sum`), runs `signoff run
+It builds release 1.1 to GDS and the views at eight threads, reads the views
+back (`make check-views`), runs `signoff run signoff/djt.toml` in full and
+then the project's checks on the routed layout: floorplan and scan targets,
+clock slew at every clock-tree pin at SS and FF in both modes (`make
+check-clock-slew`), scan shift, Vt mix and hold buffers, the four-state
+simulation and the latency assertion, each with its fault test. It then
+builds release 1.2 (`make tag-sum`), runs `signoff run
 signoff/djt_tag_sum.toml` and the same project checks on its layout and its
-patched sources. `make signoff SIGNOFF_ARGS=--record` also writes
+patched sources. Beside release 1.1, it builds release 2.0 at six threads
+(`make compact`), runs `signoff run signoff/djt_compact.toml` and the same
+checks on its layout. It fails unless each verdict is SIGNOFF PASS and every
+check passes. `make signoff SIGNOFF_ARGS=--record` also writes
 `runs/signoff.csv`. `make bumps` writes the assumed bump pads of the IR
 analysis into `signoff/djt_bumps.toml` from the power grid.
 
@@ -244,14 +264,18 @@ database, and `make tag-sum` writes release 1.2's into
 two sets have the same names, LEF and pin order. They differ in the netlist
 (the eight tag register D pins), the SPEF and the GDS, by at most 0.4 ps in
 the Liberty tables, and in the register that the SDC views name as the
-reference pin of the port budgets. `make
-check-views` and `make tag-sum-check-views` read each set back with OpenROAD
-and KLayout and hold it to its block and the plan. The integration notes
-(`doc/integration.rst`) describe them.
+reference pin of the port budgets. `make compact` writes release 2.0's into
+`build/djt_compact/views/`, with the same file names, its own outline, pin
+positions and timing models. `make check-views`, `make tag-sum-check-views`
+and `make compact-check-views` read each set back with OpenROAD and KLayout
+and hold it to its block and the plan. The Currant-DJT integration notes
+describe them.
 
 `runs/release_digest.txt` holds the SHA-256 digests of each release's final
 database, GDS (without the dates in its headers) and views, as built in runs
-signoff-split and signoff-tag-sum. `make check-release` compares a build with
+signoff-split and signoff-tag-sum and, for release 2.0, by the working tree's
+build, whose files equal those of runs compact-repeat-b-clear and
+clean-three-levels-clear. `make check-release` compares a build with
 them and names each file that differs; `make check-release-fault` shows it
 failing on a changed pin list. It is not part of `make signoff`, since a
 rebuild that differs from the release can still sign off (see Status).
