@@ -13,7 +13,8 @@ in the Currant-DJT plan, and the behaviour at the ports in the Currant-DJT
 ports and registers document.
 
 The figures below come from run signoff-split, the ``make signoff`` run of
-release 1.1 whose layout is handed off (its record is in ``runs/``). Figures
+release 1.1 whose layout is handed off (run record Net split on the routed
+layout and sign-off). Figures
 that do not depend on the layout carry no run.
 
 

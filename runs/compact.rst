@@ -13,7 +13,7 @@ Placement trials
 
 Run compact-place-1 placed the derivative on release 1.1's grid, and run
 compact-place-2 on the grid with M7 straps every 2.7 µm, which the plan's IR
-estimate and review finding C1 asked for. Both were judged at placement,
+estimate and finding C1 of the Currant-DJT design review asked for. Both were judged at placement,
 before any clock tree.
 
 .. list-table::
