@@ -502,7 +502,9 @@ Resets
      - register port outputs, and the core side of the register port
 
 Both resets are active low and asynchronous at the pin. All resets inside are
-synchronous, so the clocks must run while a reset pin is low. The two resets
+synchronous, so the clocks must run while a reset pin is low. Either clock may
+stop while neither reset pin is low. A request then waits, and is answered once
+both clocks run. The two resets
 need no order between them. The host must hold ``cfg_req`` low while
 ``cfg_rst_n`` is low. The edges at which each reset reaches the outputs are
 given under Resets in the ports and registers document. Inside the block

@@ -178,13 +178,15 @@ Regions and framing
 A track region is the beat marked by ``trk_first`` and the D/2 − 1 beats that
 follow it, and a jet region is the row marked by ``jet_first`` and the 15 rows
 that follow it. ``trk_region`` and ``jet_region`` are read only with the first
-beat or row. Inside a region the first marks are ignored. A link between
+beat or row. A source must set ``trk_first`` and ``jet_first`` only on the
+first beat or row of a region. A link between
 regions accepts beats or rows when its ready is high and discards any
 that is not marked first.
 
 The sources must number their regions consecutively modulo 16, with the same
-number for a region's tracks and its jets, and the two links must stay within
-7 regions of each other. The block pairs regions by number and drops a region
+number for a region's tracks and its jets. Counted without wrap, a source must
+not send the first beat or row of region n before the block has taken the
+first beat or row of region n − 7 on the other link. The block pairs regions by number and drops a region
 that has no partner, as given under Region numbers and pairing in the
 Currant-DJT plan. A dropped region produces no tag words.
 
@@ -313,6 +315,9 @@ as it arrives. The core lowers its acknowledge once it sees the synchronised
 
 While the core reset is asserted, a request is neither captured nor performed.
 It waits, and goes on as above once the reset ends.
+
+Either clock may stop while neither reset pin is low. A request then waits,
+and is answered once both clocks run.
 
 Register map
 ------------
@@ -524,6 +529,9 @@ and rows accepted before the reset took effect, and tag words not yet taken,
 are lost with the regions in flight. After the reset each link discards beats
 or rows up to the next one marked first. The configuration registers return to
 their reset values, so the host must write them again before it clears hold.
+No register shows that a core reset has happened, so the host must learn of
+each one from whatever drives ``rst_n``, and must not clear hold in a request
+that a core reset can meet.
 The tables keep their contents.
 
 The core side of the register port is not reset by ``rst_n``. A request meets

@@ -291,7 +291,10 @@ and each bank and ring slot keeps the number of its region. A track region is
 complete when its last beat is accepted, and a jet region when its 16th row is
 accepted. Pairing compares only complete regions. The oldest complete track
 region is compared with the oldest complete jet region, at most once per
-cycle.
+cycle. A jet region is compared from the cycle after its 16th row is accepted,
+and a track region from the cycle after edge E\ :sub:`last`\ +5, where
+E\ :sub:`last` is the accept edge of its last beat. No comparison is made
+while a region is being gathered.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +685,8 @@ clock buffer or gate whose load pins read over 52 ps with global-route
 parasitics steps up a size, and after the detailed route the ECO stage swaps
 any driver still over 55 ps with extracted parasitics for its SLVT twin. The store alone puts 2D clock gates on the ``clk`` tree (144 at
 D = 72), so the gates' inputs and outputs are checked along with the leaves.
-The SDC sets the limit on clock paths, and a script of the project reads the
+The flow's clock-tree, route and ECO stages set the limit on clock paths,
+which the SDC and its views do not carry, and a script of the project reads the
 slew at each such pin on the final layout at each corner and mode and fails
 ``make signoff`` where one is over.
 
