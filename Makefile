@@ -78,14 +78,15 @@ layout-picture: $(BUILD_DIR)/final_units.png
 $(BUILD_DIR)/final_units.png: $(BUILD_DIR)/final.odb flow/unit_image.py
 	openroad -python -exit -no_splash flow/unit_image.py $(BUILD_DIR)/final.odb $@ --floorplan --width 1000
 
-# project checks on the placed database
-PLACE_CHECK_ARGS = --odb $(BUILD_DIR)/placed.odb --floorplan $(BUILD_DIR)/scan.odb --chains $(BUILD_DIR)/scan_chains.txt
+# The floorplan and scan check and its fault test read CHECKS_ODB (scripts/checks.mk): the placed database unless
+# another is given. make signoff gives the final database.
+FLOORPLAN_CHECK_ARGS = --odb $(CHECKS_ODB) --floorplan $(BUILD_DIR)/scan.odb --chains $(BUILD_DIR)/scan_chains.txt
 
 check-floorplan: $(BUILD_DIR)/placed.odb
-	openroad -python -exit -no_splash scripts/check_floorplan.py $(PLACE_CHECK_ARGS)
+	openroad -python -exit -no_splash scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS)
 
 check-floorplan-fault: $(BUILD_DIR)/placed.odb
-	openroad -python -exit -no_splash scripts/check_floorplan_fault.py $(PLACE_CHECK_ARGS) --out $(BUILD_DIR)/floorplan_fault
+	openroad -python -exit -no_splash scripts/check_floorplan_fault.py $(FLOORPLAN_CHECK_ARGS) --out $(BUILD_DIR)/floorplan_fault
 
 bumps: $(BUILD_DIR)/pdn.odb
 	openroad -python -exit -no_splash scripts/bump_sources.py $(BUILD_DIR)/pdn.odb signoff/$(LEVEL)_bumps.toml --pad $(BUMP_PAD_UM)

@@ -191,7 +191,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/djt.toml --only lock,design,bench,mutants,coverage`,
 the four-state reset simulation (`make four-state`), the latency assertion's
 fault test (`make latency-fault`), the flow through placement
-(`make ci-place`), `signoff run --early` on the placed database, the
+(`make ci-place`), and on the placed database `signoff run --early`, the
 floorplan and scan check (`make check-floorplan`) with its own fault test
 (`make check-floorplan-fault`), the scan shift simulation (`make scan-shift`)
 and the threshold-voltage mix (`make vt-mix`). Beside these it places release 2.0 (`make compact-place`) and runs
