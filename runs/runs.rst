@@ -463,6 +463,25 @@ macros, and area is their area in µm².
      -
      - 0
      - 7,720
+   * - clean-floorplan-final
+     - ``make signoff`` on a fresh clone of 56519ae, release 1.1, floorplan
+       and scan check on the final database
+     - 55,633
+     - +2.3
+     - 0.0
+     - +2.5
+     - 0
+     - 0
+     - 7,683
+   * - clean-floorplan-final
+     - the same run, release 2.0
+     - 56,291
+     - +1.1
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - 7,720
 
 The records:
 
@@ -494,6 +513,8 @@ The records:
 * `Release 2.0: the compact derivative <compact.rst>`_ (compact-place-1 and
   -2, compact-1, compact-repeat-a and -b, compact-repeat-a-signoff,
   signoff-compact, clean-three-levels and clean-three-levels-clear)
+* `Floorplan and scan check on the final database <floorplan_final.rst>`_
+  (clean-floorplan-final)
 
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote,
 for djt in runs signoff-split and signoff-tag-sum (the same figures), for

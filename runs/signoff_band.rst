@@ -88,7 +88,8 @@ their rows from run signoff-first-pass: each passed.
      - 47.9 mW
      - 47.7 mW
 
-The own checks of the same invocation passed: floorplan and scan targets, clock
+The own checks of the same invocation passed: floorplan and scan targets on the
+placed database, clock
 slew at SS and FF in both modes (54.4 ps at SS, 0 of 9,292 pins over), scan
 shift through 16 chains, Vt mix and hold buffers, four-state, the views'
 read-back, and each fault test.
@@ -133,7 +134,7 @@ limit. The item was then listed in ``signoff/pending`` and ``signoff run
    rebuilt, levels, faults, record
 
 The own checks of the invocation all passed: floorplan and scan targets (20 of
-20), clock slew (54.4 ps at SS and 53.0 ps at FF in both modes, 0 of 9,292
+20, on the placed database), clock slew (54.4 ps at SS and 53.0 ps at FF in both modes, 0 of 9,292
 pins over), scan shift (16 chains, 7,010 bits compared), Vt mix (SLVT 10.6% of
 55,667 cells) and hold buffers (6.57% of cell area), four-state, the latency
 assertion's fault test and the views' read-back, with every fault test failing

@@ -166,7 +166,8 @@ stage kept (the build step took 2 s). That invocation gave the verdict
 above and passed every check of the project:
 
 * views read back (``make check-views``) and its fault test;
-* floorplan and scan targets, 20 of 20 items;
+* floorplan and scan targets, 20 of 20 items, on the placed database (record
+  Floorplan and scan check on the final database);
 * clock slew 53.8 ps at SS and 52.8 ps at FF in both modes, 0 of 9,292 pins
   over 60 ps;
 * scan shift through 16 chains of 6,498 flip-flops, 7,010 bits compared;

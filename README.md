@@ -26,9 +26,9 @@ by unit.
 
 | Release | Tag word bits 25:18 | Status |
 |---|---|---|
-| 1.1 | max | Signed off: SIGNOFF PASS for djt in runs signoff-split and signoff-tag-sum, and from a clean checkout in run clean-three-levels, whose rebuild has the released GDS and views. |
-| 1.2 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_tag_sum in run signoff-tag-sum, and from a clean checkout in runs clean-tag-sum-3 and clean-three-levels. An engineering change in metal alone on release 1.1's final database. |
-| 2.0 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_compact in runs signoff-compact, clean-three-levels and clean-three-levels-clear. Release 1.2's function in a 177.12 × 88.56 µm outline, laid out from synthesis. Three clean clones build the same final database, GDS and views. |
+| 1.1 | max | Signed off: SIGNOFF PASS for djt in runs signoff-split and signoff-tag-sum, and from a clean checkout in runs clean-three-levels and clean-floorplan-final, whose rebuilds have the released GDS and views. |
+| 1.2 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_tag_sum in run signoff-tag-sum, and from a clean checkout in runs clean-tag-sum-3, clean-three-levels and clean-floorplan-final. An engineering change in metal alone on release 1.1's final database. |
+| 2.0 | sum bits 11:4 | Signed off: SIGNOFF PASS for djt_compact in runs signoff-compact, clean-three-levels, clean-three-levels-clear and clean-floorplan-final. Release 1.2's function in a 177.12 × 88.56 µm outline, laid out from synthesis. Three clean clones build the same final database, GDS and views. |
 
 The RTL of release 1.1 is frozen at TRACK_DEPTH 72, with the outline fixed at
 193.86 × 96.93 µm (18,790.8 µm²) from 46% starting utilization. Release 1.2
@@ -55,6 +55,15 @@ released GDS and views and the released figures. Release 1.1's database
 differs from the released one only in the router's pin-access data (record
 Flow repeat, Databases after the global route), and release 1.2's was not
 compared that way.
+
+Run clean-floorplan-final is the same command on a fresh clone of 56519ae,
+the first in which release 1.1's floorplan and scan check and its fault test
+read the final database; earlier runs held release 1.1's placed database to
+those targets (record Floorplan and scan check on the final database). In
+3 h 20 min it printed SIGNOFF PASS for the three levels and "38 passed, 0
+failed" (`runs/clean_floorplan_final.txt`). Each level's final database
+passed 20 of 20 floorplan and scan items, and the clone's GDS and views of
+all three releases are the released ones.
 
 A clean checkout need not rebuild release 1.1's layout, though. Run
 clean-tag-sum-3, the same command on a fresh clone of e1e08dc, built another
@@ -88,7 +97,7 @@ differs by up to 0.4 ps in some modes and corners (hold in shift mode at SS
 | Port registers near the mean clock arrival | within 44.45 ps at every corner | 39.3 ps at SS, 35.4 ps at TT, 33.6 ps at FF, 0 of 1,350 over | signoff-split |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | worst slew 298.3 ps at SS and 298.8 ps at FF (limit 320 ps), 0 pins over the slew or capacitance limits, every switching port meets a buffer | signoff-split |
 | Layers, DRC, LVS | signals on M1 to M7, no marker | 0 router markers, 0 DRC markers in the 40 windows drawn, LVS passes | signoff-split |
-| Pins, macros, layers, scan chains | plan's floorplan | 20 of 20 items pass | signoff-split, `make check-floorplan` |
+| Pins, macros, layers, scan chains | plan's floorplan | 20 of 20 items pass on the final database of 55,633 cells, and on the placed database in CI | clean-floorplan-final, `make check-floorplan` |
 | Scan shift through every chain | every chain shifts | 16 chains, 6,498 flops, 7,010 bits compared on the routed netlist | signoff-split |
 | Control outputs after reset, four-state | none unknown | 0 of 7,384 samples unknown, RTL in Icarus | signoff-split, `make four-state` |
 | Testbench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 10 of 10 runs, 100% lines and branches, 29 of 30 and 20 of 20; gate-level runs pass on both netlists | signoff-split |
